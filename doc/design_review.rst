@@ -1,0 +1,191 @@
+Teruelo-BTB design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who worked from the requirements and the plan alone. They worked
+concrete cases through the plan by hand, recomputed its budgets, and reported
+only faults they could show with a failing case. No simulation or flow was run
+for the review. The plan was then fixed as each row says, and no requirement
+was eased. A second reading of the fixed plan added DR-13.
+
+The SLVT share and the list of banned cells were not reviewed, because the
+plan left both to the specification.
+
+No covering test or run has been run yet, so every status is planned. The
+testbench with its runs, the four-state reset simulation and the top's drop
+analysis with the banks' loads are not written yet. The floorplan check after
+placement, the top-level global route and the sign-off timing are steps of
+the flow and have not been run. The run names are those of the Teruelo-BTB
+plan, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 26 7 24 17 6
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - DR-1
+     - every miss in a region asked for the whole footprint again
+     - A region trained on lines 0 to 7 is entered cold. The I-cache misses
+       lines 0, 1 and so on about 30 cycles apart, and each miss requests all
+       eight lines again, so 64 requests go out for 8 lines and swamp the tags
+       and the miss queue.
+     - high
+     - A table of recently prefetched regions. A later miss in such a region
+       requests its own line only, and only if that line was not in the
+       footprint already issued.
+     - directed run (misses to lines 0 to 7 of a trained region give exactly
+       8 requests), assertion in every run that a footprint is issued once a
+       visit
+     - planned
+   * - DR-2
+     - keeping fills in order per bank held staging at half rate
+     - Three banks each have one staged line, so every new fill for them is
+       staged behind it. The single-port staging SRAMs are then written three
+       cycles in four and drain at most every other cycle, and the rate falls
+       to between 0.5 and 0.67 lines a cycle and stays there.
+     - high
+     - A fill bypasses staging whenever its bank has a free input slot, and
+       the order of inserts into one bank is free.
+     - staging run (staging empties and ``fill_lines_per_kcycle`` reaches the
+       goal), assertion in every run that no fill is staged while its bank has
+       a free slot
+     - planned
+   * - DR-3
+     - the bank's insert rate was overstated
+     - Every insert needs a tag read and a write on single-port SRAMs that
+       lookups also use, so a bank takes at most one line in two free cycles.
+       A loop inside one line, looked up every cycle, leaves its bank no free
+       cycle at all.
+     - medium
+     - Each bank keeps its last looked-up line and its entry in a register, and
+       repeated lookups of that line leave the SRAMs free. The bank rate is
+       stated as one line every ``max(32/LANES, 2)`` cycles, and one line a
+       cycle for the block needs ``LANES`` of 16 or more.
+     - workload run at ``LANES`` = 32 with random L2 latency, loop run, both
+       printing ``fill_lines_per_kcycle``
+     - planned
+   * - DR-4
+     - the newest footprint replaced the stored one
+     - A region trained on lines 0 to 11 is touched once on a wrong path at
+       line 20. The footprint {20} overwrites {0..11}, and the next miss
+       prefetches two lines.
+     - medium
+     - The new footprint is ORed into the stored one when the tag matches.
+       The write already reads the set, so this costs no extra access.
+     - directed run (train lines 0 to 11, stray lookup at line 20, force the
+       eviction, miss at line 0, expect lines 0 to 11 and 20)
+     - planned
+   * - DR-5
+     - L2 credits and tags did not survive a core reset
+     - The L2 holds 40 credits and tags 0 to 39 across a core reset of the
+       block. The block grants 64 more, 104 against 64 staging entries, and a
+       late fill with tag 3 is inserted under another line's address.
+     - high
+     - A core reset is also a reset of the L2 interface, and the L2 drops the
+       block's requests and credits. The specification states the first credit
+       edge after reset. The block keeps an outstanding bit per tag, and drops
+       and counts a fill that has no credit or a stray tag.
+     - core_reset run (reset in mid-traffic, L2 model leaving reset as late as
+       allowed), tags run (stray-tag fill, fill without a credit)
+     - planned
+   * - DR-6
+     - the synchronous reset never reached clock-gated groups
+     - Valid and PLRU bits load only on an insert, so their clock gate is
+       closed during reset. After a core reset a lookup in the first cycle hits
+       a stale entry, and after power-up ``lookup_resp_hit`` is unknown.
+     - medium
+     - A gated group that has a reset value carries the reset in its gate
+       enable.
+     - four-state reset simulation from all unknown, core_reset run (train,
+       core reset alone, a lookup in the first cycle after reset expects a
+       miss)
+     - planned
+   * - DR-7
+     - a ring node lost back-to-back accesses
+     - The four-phase handshake takes about four ring cycles. A second write to
+       the same node arrives at cycle 3 and is lost silently, a lost read
+       leaves its collect not ready for good, and during a core reset every
+       write is lost.
+     - medium
+     - Each node holds one pending access and a sticky overrun flag that the
+       ring can read. The specification states the minimum spacing of accesses
+       to one node, and core-register accesses during a core reset are dropped
+       with a status.
+     - ring run (back-to-back writes to one node at and below the spacing,
+       a write and a read during a core reset)
+     - planned
+   * - DR-8
+     - the footprint table had no valid bits
+     - After power-up the SRAM holds unknown values, the first miss reads
+       unknown tags, and ``pf_valid`` goes unknown.
+     - medium
+     - 1,024 valid flip-flops, cleared by reset, qualify the tag compare.
+     - four-state reset simulation with a miss in the first cycle after reset,
+       ``pf_valid`` never unknown
+     - planned
+   * - DR-9
+     - the hub was overfilled
+     - Four 587-bit dispatch registers and the 64-entry tracker in a 50 by
+       50 um hub come to about 5,100 scan flip-flops and 1,859 um2, and with
+       their multiplexers fill about 95% of the hub before any buffer.
+     - high
+     - Each bank's dispatch register sits in the channel in front of its pins,
+       the tracker moves to the south arm, and the hub keeps only the lookup
+       select and broadcast.
+     - floorplan check after placement (cell density per top region, at most
+       60% in the hub)
+     - planned
+   * - DR-10
+     - the horizontal channel was short of tracks
+     - At the hub's west boundary about 1,525 east-west wires meet 1,822 M4
+       and M6 tracks in a 50 um channel, 84% use, and only M7 crosses the
+       banks.
+     - medium
+     - The channel is about 60 um wide for at most 70% use, which makes the
+       bounding box about 540 by 360 um.
+     - top-level global route with the bank's abstract (no overflow, M4 and
+       M6 use at most 70% in the channel)
+     - planned
+   * - DR-11
+     - the north arm was a plain channel of 50 um
+     - With identical banks in the square western part, both channels have
+       the same width along their whole length, so the north arm was 50 um
+       wide and held no logic, over the 12 um allowed for a plain channel.
+     - medium
+     - The north arm holds the top's ring node, configuration registers and
+       counters. Every arm holds logic, and any gap without logic is 12 um at
+       most.
+     - floorplan check after placement (fails any top-level strip without
+       logic wider than 12 um)
+     - planned
+   * - DR-12
+     - output ports were launched far from their pins
+     - ``pf_*`` and ``fill_credit`` launched from the hub, 150 um from the
+       south pins, spend about 100 ps of the 480 ps budget in wire. The
+       further claim that insertion delay is charged to the budget does not
+       hold, since budgets count from the mean clock arrival at the registers.
+     - medium
+     - Port registers sit within about 30 um of their pins, the L2 outputs
+       are registered at the south edge, and every port register is at the
+       mean clock arrival within 30 ps.
+     - sign-off port budgets and port-register skew at SS after the clock
+       tree, and the same timing with the late kit update's RC rules
+     - planned
+   * - DR-13
+     - the top's drop analysis left out the banks' current
+     - The top's 2% share must carry the banks' load as well as its own. The
+       banks hold about 260,000 of the 290,000 cells and 64 mW of SRAM power
+       against the top's 21 mW, so an analysis that feeds only the top's own
+       cells passes a grid that fails once the banks draw their current.
+     - high
+     - The top's drop analysis loads each bank's M6 supply pins with that
+       bank's full power, from the bank's own workload run, and fails if a
+       bank has no power value.
+     - the top's drop analysis with the banks' loads (not built yet)
+     - planned
