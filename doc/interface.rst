@@ -186,7 +186,7 @@ rest.
 
 The block counts the credits that the L2 holds (granted, less fills
 sampled). A fill sampled while that count is 0 is dropped and counted
-(``FILLS_DROPPED``), and returns no credit.
+(``FILLS_DROPPED``), returns no credit and leaves its tag as it was.
 
 Tags
 ^^^^
@@ -238,7 +238,9 @@ Prefetch
 --------
 
 A miss (``miss_valid``) enters a four-entry miss queue. A miss sampled while
-the queue is full is dropped and counted (``MISSES_DROPPED``). With prefetch
+the queue is full is dropped and counted (``MISSES_DROPPED``). The queue is
+full when all four entries are held at the sampling edge; an entry that leaves
+in the same cycle makes no room. With prefetch
 disabled (``CONFIG.prefetch_enable`` = 0) misses are ignored and not counted.
 Misses are handled one at a time in arrival order, and all requests of one
 miss leave before those of the next.
@@ -345,6 +347,15 @@ not set the flag. A collect reports the flag in its header and then clears
 it. Accesses to one node must start at least 16 ``ring_clk`` cycles apart,
 header to header.
 
+Some finer points of the nodes:
+
+* The overrun bit of a write or read dropped because the node is busy shows
+  the flag just set (1). Other taken frames show the current flag.
+* An accepted read discards a fetched value that was not collected. A write
+  leaves it.
+* A taken frame cut short by an idle cycle before its last byte is abandoned,
+  although its header already left with ok 1.
+
 Registers
 ^^^^^^^^^
 
@@ -383,6 +394,14 @@ address  name                reset  content
 =======  ==================  =====  ======================================================
 
 A discarded insert still frees its input slot and returns its credit.
+``insert_enable`` is checked when a line leaves the input buffer, so up to
+three lines already past it are still written. A discarded line adds nothing
+to ``BRANCHES_DROPPED``. With ``lookup_enable`` at 0 a lookup is still
+answered (valid, hit 0) and counted in ``LOOKUPS``, and reads no SRAM.
+``prefetch_enable`` stops new misses from entering the queue, and misses
+already queued are still handled. ``training_enable`` stops lookups from
+marking the accumulation table, and writes already under way finish. Counters
+move one cycle after their event.
 
 
 Resets
@@ -392,6 +411,9 @@ Both resets are asynchronous active-low inputs. Each is synchronized in the
 top by two flip-flops of its own clock and then passed through matched
 register stages, so that the top and all four banks leave reset on the same
 edge. Both clocks must run while either reset is low.
+
+After power-up the outputs are unknown until the first reset has reached the
+logic (edge F4 below). Outputs are judged only from then on.
 
 Let E0 be the first ``core_clk`` edge that samples ``core_rst_n`` high (the
 synchronizer makes E0 uncertain by one edge when the input changes close to
@@ -409,10 +431,14 @@ first request (``pf_valid`` = 1)      not before E5
 The ring reset follows the same table on ``ring_clk``: the first ring byte
 taken is sampled at E4 of ``ring_clk``.
 
-While ``core_rst_n`` is low, and until E4, lookups, misses and fills are not
-taken, and ``lookup_resp_valid``, ``pf_valid`` and ``fill_credit`` are 0.
-While ``ring_rst_n`` is low, and until E4 of ``ring_clk``, ring bytes are not
-taken and ``ring_out_valid`` is 0.
+Entering reset passes through the same synchronizer and stages. Let F0 be
+the first ``core_clk`` edge that samples ``core_rst_n`` low. The logic is in
+reset from F3 on, so transfers sampled at F0 to F3 may still be taken and
+valid outputs may still be 1 up to the cycle after F3. From F4 until E4,
+lookups, misses and fills are not taken, and ``lookup_resp_valid``,
+``pf_valid`` and ``fill_credit`` are 0. The ring follows the same rule on
+``ring_clk``: from F4 of ``ring_clk`` until its E4, ring bytes are not taken
+and ``ring_out_valid`` is 0.
 
 Minimum lengths
 ^^^^^^^^^^^^^^^
@@ -440,7 +466,9 @@ this block's outstanding requests and credits, and may send fills again only
 under credits granted after the reset. The ring keeps running: frames pass
 through every node, a write or read taken during the core reset is dropped
 with ok 0, and a pending access is abandoned (a read's value is then never
-ready).
+ready). The ring side sees the core reset through a synchronizer, so a write
+or read taken up to three ``ring_clk`` cycles after ``core_rst_n`` falls may
+still leave with ok 1 and then be abandoned.
 
 Ring reset alone returns the ring nodes, their pending accesses, fetched
 values and overrun flags to idle. A write that reached the core domain before

@@ -1,0 +1,15 @@
+// Two-stage synchronizer for one bit
+module teruelo_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule

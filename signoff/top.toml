@@ -1,0 +1,45 @@
+# Top level with the four hardened banks
+include = "signoff/top.limits.toml"
+design = "designs/top.json"
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/teruelo_btb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/teruelo_btb_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# The banks' SRAMs, simulated inside the bank's RTL
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "teruelo_bank"
+lef = "build/bank/abstract/teruelo_bank.lef"
+gds = "build/bank/6_final.gds"
+lib = { slow = "build/bank/abstract/teruelo_bank_SS.lib", typical = "build/bank/abstract/teruelo_bank_TT.lib", fast = "build/bank/abstract/teruelo_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
