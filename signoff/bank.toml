@@ -3,9 +3,9 @@ include = "signoff/bank.limits.toml"
 design = "designs/bank.json"
 
 [files]
-synth = "build/bank/1_synth.v"
-def = "build/bank/6_final.def"
-gds = "build/bank/6_final.gds"
+synth = "build/bank/synth.v"
+def = "build/bank/final.def"
+gds = "build/bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +14,39 @@ sdc = ["constraints/teruelo_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/teruelo_bank_shift.sdc"]
+
+# Port budgets of the bank, from the top's floorplan. The lookup leaves the
+# top's west-edge request register and crosses the hub (about 300 um), and the
+# answer goes back as far; the insert bus comes from a dispatch register just
+# in front of the pins.
+[[timing.port]]
+name = ["lookup_*", "core_rst_n", "scan_en", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["insert_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["ring_*", "scan_in[3]", "scan_out[3]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[macro]]
 name = "fakeram_256x128"

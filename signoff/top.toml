@@ -3,9 +3,9 @@ include = "signoff/top.limits.toml"
 design = "designs/top.json"
 
 [files]
-synth = "build/top/1_synth.v"
-def = "build/top/6_final.def"
-gds = "build/top/6_final.gds"
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -35,7 +35,7 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "teruelo_bank"
 lef = "build/bank/abstract/teruelo_bank.lef"
-gds = "build/bank/6_final.gds"
+gds = "build/bank/final.gds"
 lib = { slow = "build/bank/abstract/teruelo_bank_SS.lib", typical = "build/bank/abstract/teruelo_bank_TT.lib", fast = "build/bank/abstract/teruelo_bank_FF.lib" }
 
 [[inserted]]

@@ -1,0 +1,35 @@
+# Abstract of a placed level for the level above: LEF, or Liberty at one
+# corner (VIEW is lef or a corner's Liberty tag)
+
+source [file dirname [info script]]/common.tcl
+
+set view $::env(VIEW)
+set out_dir $build_dir/abstract
+file mkdir $out_dir
+
+if {$view eq "lef"} {
+  read_views {slow}
+  read_db $build_dir/place.odb
+  write_abstract_lef -bloat_occupied_layers $out_dir/$top_module.lef
+  exit
+}
+
+set corner [lindex $corners [expr {[lsearch -exact $corners $view] - 1}]]
+read_views [list $corner]
+read_db $build_dir/place.odb
+
+# The view is written without the driving cells of the ports, which would
+# otherwise count into every arc. Only one corner is loaded, so that each
+# view keeps its own clock to output.
+set sdc_text [read [open $sdc_func]]
+set views_sdc $out_dir/${top_module}_$view.sdc
+set out [open $views_sdc w]
+foreach line [split $sdc_text \n] {
+  if {![string match "set_driving_cell *" [string trim $line]]} { puts $out $line }
+}
+close $out
+read_sdc $views_sdc
+source $layer_rc_script
+
+estimate_parasitics -placement
+write_timing_model -library_name ${top_module}_$view -cell_name $top_module $out_dir/${top_module}_$view.lib
