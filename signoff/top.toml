@@ -15,6 +15,14 @@ sdc = ["constraints/teruelo_btb_func.sdc"]
 name = "shift"
 sdc = ["constraints/teruelo_btb_shift.sdc"]
 
+# Scan ports in functional mode carry nothing while scan_en is 0; the
+# specification's limits give them a budget in shift mode only.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]

@@ -1,0 +1,136 @@
+# Top level settings
+
+set top_module teruelo_btb
+set sram_cells {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+set macro_cells [concat $sram_cells teruelo_bank]
+set sdc_func constraints/teruelo_btb_func.sdc
+set sdc_shift constraints/teruelo_btb_shift.sdc
+
+# hardened bank
+# The bank's views come from its own build, one Liberty file a corner.
+# BANK_ABSTRACT_DIR may name a stand-in abstract while the bank is not built.
+set bank_cell teruelo_bank
+set bank_abstract_dir build/bank/abstract
+if {[info exists ::env(BANK_ABSTRACT_DIR)]} { set bank_abstract_dir $::env(BANK_ABSTRACT_DIR) }
+set bank_lef $bank_abstract_dir/teruelo_bank.lef
+set bank_libs [dict create \
+  SS $bank_abstract_dir/teruelo_bank_SS.lib \
+  TT $bank_abstract_dir/teruelo_bank_TT.lib \
+  FF $bank_abstract_dir/teruelo_bank_FF.lib]
+
+# The stage scripts ask the kit for every macro's views. The bank is
+# answered here instead, with the Liberty file of the corner being read
+# (the caller's tag), or the slow one where no corner is named.
+rename kit_macro_lef kit_sram_lef
+rename kit_macro_lib kit_sram_lib
+proc kit_macro_lef {name} {
+  if {$name eq $::bank_cell} { return $::bank_lef }
+  return [kit_sram_lef $name]
+}
+proc kit_macro_lib {name} {
+  if {$name ne $::bank_cell} { return [kit_sram_lib $name] }
+  set tag SS
+  if {[uplevel 1 {info exists tag}]} { set tag [uplevel 1 {set tag}] }
+  return [dict get $::bank_libs $tag]
+}
+
+# synthesis
+# The bank's Liberty cell stands in for its RTL, so the bank is a black box.
+set synth_effort high
+
+# floorplan
+# The banks form a 2 by 2 array in the western two thirds of an L whose
+# bounding box is 3:2. Both channels start at 60 um, the width that the
+# hub's east-west wires need on M4 and M6 at 70% use.
+set core_margin 1.08
+set channel_width 60.0
+set outline_step 5.4
+set notch_width_share [expr {1.0 / 3}]
+set notch_height_share 0.4
+
+# Each bank turns its pin edge to the horizontal channel
+# instance, quadrant, orientation
+set bank_places {
+  u_bank0 north_west R0
+  u_bank1 north_east MY
+  u_bank2 south_west MX
+  u_bank3 south_east R180
+}
+
+# Footprint table SRAMs stand in a column on the east edge and the staging
+# SRAMs on the east side of the south arm, pins facing the logic to the west.
+set footprint_sram fakeram_256x64
+set staging_srams {fakeram7_64x256 fakeram7_64x28}
+set sram_halo 2.16
+
+# Placement regions: areas of the floorplan and the units held to them, by
+# instance name (regular expressions on flat names, either separator).
+# front_<bank> is the half channel in front of that bank's pins. The
+# prefetch generator hands its candidates to the tags in the south arm
+# within the cycle, so it stands in the east link, the lower east end of the
+# horizontal channel, nearer the tags than the rest of the prefetcher.
+set region_members {
+  generator {east_link}       {^u_prefetch[./]u_generator[./]}
+  prefetch  {east}            {^u_prefetch[./]}
+  l2        {south_arm}       {^u_(fill|staging|tags|credits)[./]}
+  ring      {north_arm}       {^u_(ring_node|registers|ring_output)[./]}
+  lookup    {west_edge hub}   {^u_lookup[./]}
+  dispatch0 {front_u_bank0}   {^u_dispatch0[./]}
+  dispatch1 {front_u_bank1}   {^u_dispatch1[./]}
+  dispatch2 {front_u_bank2}   {^u_dispatch2[./]}
+  dispatch3 {front_u_bank3}   {^u_dispatch3[./]}
+}
+set region_passes 6
+set region_net_limit 16
+set hub_max_density 60
+
+set tap_distance 25
+
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set west_ports {lookup_* miss_*}
+set south_ports {fill_* pf_* core_rst_n}
+set north_ports {ring_in_* ring_out_* ring_rst_n scan_*}
+
+# power grid
+# Each rail has C4 bumps on M9 every 50 um, over straps of its own, and the
+# two rails interleave at 25 um. M8 and M9 carry the mesh, and the M9 straps
+# reach the bank supply pins on M6 through stacked vias.
+set pdn_pin_layer M9
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 10.8
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 10.8
+set pdn_m8_width 1.6
+set pdn_m9_width 3.2
+set bump_pitch 50.0
+set bump_offset 12.5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set bank_blocked_layers {M1 M2 M3 M4 M5 M6}
+
+# scan
+set scan_chains {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 ring_clk
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_band 5.4
+set reset_ports {core_rst_n ring_rst_n}
+
+# placement
+set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_L
+set max_fanout 24
+set repair_slew_margin 10
+set repair_cap_margin 10
+set slvt_share_limit 0.28

@@ -1,0 +1,86 @@
+# First global placement, with each unit held to its area of the floorplan
+
+source [file dirname [info script]]/common.tcl
+
+open_stage scan_swap {slow}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $build_dir/areas.tcl
+set dbu [[block] getDbUnitsPerMicron]
+
+# Regions by instance name, the first match taking the cell
+set region_of [dict create]
+foreach {region area_names patterns} $region_members {
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [dict exists $region_of $inst]} continue
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        dict set region_of $inst $region
+        break
+      }
+    }
+  }
+}
+
+# Registers keep the names of their units, while synthesis names the logic
+# between them freely. Such a cell joins the region that most of its
+# neighbours hold, over a few passes, so that each unit's logic follows its
+# registers. Wide nets (clocks, resets, scan enable) are not followed.
+set free_cells {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] && ![dict exists $region_of $inst]} {
+    lappend free_cells $inst
+  }
+}
+for {set pass 0} {$pass < $region_passes} {incr pass} {
+  set joined {}
+  foreach inst $free_cells {
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pins [$net getITerms]
+      if {[llength $pins] > $region_net_limit} continue
+      foreach pin $pins {
+        set other [$pin getInst]
+        if {[dict exists $region_of $other]} { dict incr votes [dict get $region_of $other] }
+      }
+    }
+    if {[dict size $votes]} {
+      lappend joined $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+  }
+  if {![llength $joined]} break
+  foreach {inst region} $joined { dict set region_of $inst $region }
+  set free_cells [lmap inst $free_cells { expr {[dict exists $region_of $inst] ? [continue] : $inst} }]
+}
+
+foreach {region area_names patterns} $region_members {
+  set db_region [odb::dbRegion_create [block] $region]
+  $db_region setRegionType INCLUSIVE
+  foreach area_name $area_names {
+    set box [lmap value [dict get $floorplan_areas $area_name] { expr {round($value * $dbu)} }]
+    odb::dbBox_create $db_region {*}$box
+  }
+  dict set groups $region [odb::dbGroup_create $db_region $region]
+}
+set members [dict create]
+foreach {region area_names patterns} $region_members { dict set members $region 0 }
+dict for {inst region} $region_of {
+  [dict get $groups $region] addInst $inst
+  dict incr members $region
+}
+foreach {region area_names patterns} $region_members {
+  puts "Region $region ($area_names): [dict get $members $region] cells"
+}
+puts "Cells in no region: [llength $free_cells]"
+
+global_placement -timing_driven -density $place_density
+
+# The placer closes every region to cells outside it, and the buffers that
+# repair and the clock tree add join no region. The regions are removed once
+# they have seeded the placement, which the later timing-driven placement
+# starts from.
+foreach group [[block] getGroups] { odb::dbGroup_destroy $group }
+foreach region [[block] getRegions] { odb::dbRegion_destroy $region }
+
+save_stage global_place
