@@ -34,14 +34,12 @@ module teruelo_prefetch_footprint_table (
   phase_t      phase;
   logic        read_go;
   logic        write_go;
-  logic        read_was_miss;
 
   logic [7:0]  address;
   logic [63:0] write_word;
   logic [63:0] read_word [WAYS];
 
-  logic [7:0]  read_set;
-  logic [36:0] compare_region;
+  logic [28:0] read_tag;
   logic [3:0]  set_valid;
   logic [2:0]  set_plru;
   logic [3:0]  way_hit;
@@ -86,9 +84,7 @@ module teruelo_prefetch_footprint_table (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       phase <= PHASE_READ;
-      read_was_miss <= 1'b0;
     end else begin
-      read_was_miss <= miss_read;
       case (phase)
         PHASE_READ: begin
           if (read_go) begin
@@ -123,20 +119,19 @@ module teruelo_prefetch_footprint_table (
   end
 
   // tag compare, in the cycle after a read
-  // The set is taken from a copy of the SRAM address, so that the wide
-  // selection of its valid and PLRU bits starts at a register.
+  // The set's valid and PLRU bits and the tag to compare are registered with
+  // the read, so that the compare starts at registers as the SRAM data does.
+  // No write to the set can come between the read and the compare.
   always_ff @(posedge core_clk) begin
-    read_set <= address;
+    set_valid <= valid_q[address];
+    set_plru <= plru_q[address];
+    read_tag <= miss_read ? miss_region[36:8] : head_region[36:8];
   end
-
-  assign compare_region = read_was_miss ? miss_region : head_region;
-  assign set_valid = valid_q[read_set];
-  assign set_plru = plru_q[read_set];
 
   always_comb begin
     stored_footprint = '0;
     for (int w = 0; w < WAYS; w++) begin
-      way_hit[w] = set_valid[w] && read_word[w][60:32] == compare_region[36:8];
+      way_hit[w] = set_valid[w] && read_word[w][60:32] == read_tag;
       stored_footprint = stored_footprint | (way_hit[w] ? read_word[w][31:0] : 32'd0);
     end
   end

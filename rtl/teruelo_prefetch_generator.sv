@@ -1,8 +1,10 @@
 // Prefetch generator. It takes one miss at a time from the miss queue, checks
 // its region in the recently prefetched table and, when the region is not
-// there, reads the footprint table. The lines to request are then issued from
-// a candidate register, the missed line first and then the other lines in
-// ascending index, and the next miss is taken once the last one has left.
+// there, reads the footprint table. The footprint read is registered in the
+// pending lines before it enters the recently prefetched table. The lines to
+// request are then issued from a candidate register, the missed line first and
+// then the other lines in ascending index, and the next miss is taken once the
+// last one has left.
 module teruelo_prefetch_generator (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -34,6 +36,7 @@ module teruelo_prefetch_generator (
     CHECK,
     READ,
     LOOKUP,
+    ALLOCATE,
     ISSUE
   } state_t;
 
@@ -43,6 +46,7 @@ module teruelo_prefetch_generator (
   logic [39:0] pframe;
   logic [31:0] line_bit;
 
+  logic        footprint_load;
   logic        advance;
   logic        take;
   logic        first;
@@ -74,8 +78,9 @@ module teruelo_prefetch_generator (
   // table accesses
   assign recent_set_line = state == CHECK && recent_hit && !recent_line_issued;
   assign footprint_read = state == READ;
-  assign recent_allocate = state == LOOKUP;
-  assign recent_footprint = footprint_stored | line_bit;
+  assign footprint_load = state == LOOKUP;
+  assign recent_allocate = state == ALLOCATE;
+  assign recent_footprint = pending;
 
   // sequence
   assign advance = !candidate_q || candidate_ready;
@@ -104,6 +109,9 @@ module teruelo_prefetch_generator (
           state <= LOOKUP;
         end
         LOOKUP: begin
+          state <= ALLOCATE;
+        end
+        ALLOCATE: begin
           state <= ISSUE;
         end
         default: begin
@@ -129,7 +137,7 @@ module teruelo_prefetch_generator (
 
   teruelo_clock_gate u_pending_gate (
     .clk         (core_clk),
-    .enable      (recent_set_line || recent_allocate || take),
+    .enable      (recent_set_line || footprint_load || take),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -137,8 +145,8 @@ module teruelo_prefetch_generator (
   always_ff @(posedge pending_clk) begin
     if (state == CHECK) begin
       pending <= line_bit;
-    end else if (state == LOOKUP) begin
-      pending <= recent_footprint;
+    end else if (footprint_load) begin
+      pending <= footprint_stored | line_bit;
     end else begin
       pending <= pending & ~(32'(1) << next_index);
     end
@@ -153,7 +161,7 @@ module teruelo_prefetch_generator (
       if (state == ISSUE && advance) begin
         candidate_q <= pending != '0;
       end
-      if (recent_set_line || recent_allocate) begin
+      if (recent_set_line || footprint_load) begin
         first <= 1'b1;
       end else if (take) begin
         first <= 1'b0;

@@ -1,10 +1,10 @@
-// Fill port register and fill decision. In the cycle after a fill is
-// sampled, its tag's tracker entry gives the virtual line and bank, and the
-// fill is dropped (no L2 credit, or a tag that is not outstanding), sent
-// straight to its bank's dispatch register when that bank has a free slot,
-// or written into staging. A bank whose dispatch register takes a staged line
-// at the next edge counts as full here, because its bus carries one line a
-// cycle.
+// Fill port register and fill decision, in two stages. In the cycle after a
+// fill is sampled, the credit and tag checks drop it or accept it, and its
+// tag's tracker entry gives the virtual line. The accepted line is registered
+// with that address, and in the next cycle it is sent straight to its bank's
+// dispatch register when that bank has a free slot, or written into staging.
+// A bank whose dispatch register takes a staged line at the next edge counts
+// as full here, because its bus carries one line a cycle.
 module teruelo_top_fill (
   input  logic            core_clk,
   input  logic            core_rst_n,
@@ -38,11 +38,16 @@ module teruelo_top_fill (
   output logic            fill_dropped
 );
 
-  logic       port_valid;
-  logic       accept;
-  logic [1:0] bank;
-  logic [3:0] bank_open;
-  logic       open;
+  logic         port_valid;
+  logic [31:0]  port_bitmap;
+  logic [511:0] port_data;
+  logic         accept;
+  logic         line_valid;
+  logic         dropped;
+  logic         stray;
+  logic [1:0]   bank;
+  logic [3:0]   bank_open;
+  logic         open;
 
   // port register
   always_ff @(posedge core_clk) begin
@@ -54,15 +59,39 @@ module teruelo_top_fill (
     .scan_en (scan_en),
     .enable  (fill_valid),
     .d       ({fill_tag, fill_bitmap, fill_data}),
-    .q       ({tag, line_bitmap, line_data})
+    .q       ({tag, port_bitmap, port_data})
   );
 
   // credit and tag checks
   assign credit_used = port_valid & l2_has_credit;
   assign accept      = credit_used & tag_outstanding;
 
+  // line register
+  // A fill dropped for its tag is carried down as a stray bit, so that its
+  // credit is returned in a cycle without a bypass. The counter events also
+  // leave from this stage, because the register file is across the die.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      line_valid <= 1'b0;
+      dropped    <= 1'b0;
+      stray      <= 1'b0;
+    end else begin
+      line_valid <= accept;
+      dropped    <= port_valid & ~accept;
+      stray      <= credit_used & ~tag_outstanding;
+    end
+  end
+
+  teruelo_top_gated_register #(.WIDTH(586)) u_line (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (port_valid),
+    .d       ({tag_vline, port_bitmap, port_data}),
+    .q       ({line_vline, line_bitmap, line_data})
+  );
+
   // bypass or staging
-  assign bank = tag_vline[1:0];
+  assign bank = line_vline[1:0];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -74,18 +103,17 @@ module teruelo_top_fill (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bypass[b] = accept & open & (bank == 2'(b));
+      bypass[b] = line_valid & open & (bank == 2'(b));
     end
   end
 
-  assign stage_valid   = accept & ~open;
+  assign stage_valid   = line_valid & ~open;
   assign stage_bank    = bank;
-  assign line_vline    = tag_vline;
-  assign credit_return = credit_used & ~stage_valid;
+  assign credit_return = stray | (line_valid & open);
 
   // counter events
-  assign fill_accepted = accept;
+  assign fill_accepted = line_valid;
   assign fill_staged   = stage_valid;
-  assign fill_dropped  = port_valid & ~accept;
+  assign fill_dropped  = dropped;
 
 endmodule

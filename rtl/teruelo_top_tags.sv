@@ -1,9 +1,11 @@
-// Tag tracker and prefetch request register of the south arm. A candidate
-// from the prefetcher takes the lowest free tag, writes its virtual line into
-// that tag's tracker entry and waits in the request register until the L2
-// takes it, which makes the tag outstanding. An accepted fill frees its tag
-// in the same cycle in which the fill unit reads the entry, so the tag can
-// be handed to the next candidate at once.
+// Tag tracker and prefetch request register of the south arm. Candidates from
+// the prefetcher enter a one-entry holding register, so that candidate_ready
+// comes from a flip-flop and pf_ready only steers the request register. A
+// request is given the lowest free tag when it loads the request register, and
+// the tag becomes outstanding when the L2 takes it. The tracker entry of the
+// tag is written with the request's virtual line one edge after the load.
+// An accepted fill frees its tag in the same cycle in which the fill unit
+// reads the entry, so the tag can be handed to the next request at once.
 module teruelo_top_tags (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -37,6 +39,15 @@ module teruelo_top_tags (
   logic [63:0]       new_tag_select;
   logic [5:0]        new_tag;
   logic              take;
+  logic              held;
+  logic [41:0]       held_vline;
+  logic [45:0]       held_pline;
+  logic [41:0]       next_vline;
+  logic [45:0]       next_pline;
+  logic              next_ready;
+  logic              load;
+  logic              loaded;
+  logic [41:0]       request_vline;
 
   // tag state
   assign reserved  = pf_valid ? 64'(1) << pf_tag : '0;
@@ -60,12 +71,7 @@ module teruelo_top_tags (
     end
   end
 
-  // Ready looks at registered tag state only. A tag freed in this cycle can
-  // still be chosen, but does not raise ready, to keep the fill decision off
-  // the path into the prefetcher.
-  assign candidate_ready = |free_now && (!pf_valid || pf_ready);
-  assign take            = candidate_valid && candidate_ready;
-  assign prefetch_taken  = pf_valid && pf_ready;
+  assign prefetch_taken = pf_valid && pf_ready;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -75,33 +81,68 @@ module teruelo_top_tags (
     end
   end
 
+  // holding register
+  assign candidate_ready = !held;
+  assign take            = candidate_valid && !held;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= (held || take) && !load;
+    end
+  end
+
+  teruelo_top_gated_register #(.WIDTH(88)) u_held (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (take),
+    .d       ({candidate_vline, candidate_pline}),
+    .q       ({held_vline, held_pline})
+  );
+
+  // The held candidate is older than the one on the port, and the port's
+  // candidate is only taken while nothing is held.
+  assign next_vline = held ? held_vline : candidate_vline;
+  assign next_pline = held ? held_pline : candidate_pline;
+  assign next_ready = core_rst_n && (held || candidate_valid) && available != '0;
+  assign load       = next_ready && (!pf_valid || pf_ready);
+
+  // request register
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pf_valid <= 1'b0;
+      loaded   <= 1'b0;
+    end else begin
+      pf_valid <= load || (pf_valid && !pf_ready);
+      loaded   <= load;
+    end
+  end
+
+  // The request outputs are cleared when the request leaves, so they are 0
+  // whenever pf_valid is 0 without a gate after the register.
+  teruelo_top_gated_register #(.WIDTH(94)) u_request (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (!core_rst_n || load || prefetch_taken),
+    .d       (next_ready ? {next_vline, next_pline, new_tag} : 94'b0),
+    .q       ({request_vline, pf_pline, pf_tag})
+  );
+
   // tracker
+  // A fill for the tag cannot be read before the edge after the L2 took the
+  // request, so the entry is written from the request register.
   for (genvar i = 0; i < 64; i++) begin : g_tracker
     teruelo_top_gated_register #(.WIDTH(42)) u_entry (
       .clk     (core_clk),
       .scan_en (scan_en),
-      .enable  (take && new_tag_select[i]),
-      .d       (candidate_vline),
+      .enable  (loaded && pf_tag == 6'(i)),
+      .d       (request_vline),
       .q       (tracker_vline[i])
     );
   end
 
   assign fill_tag_outstanding = outstanding[fill_tag];
   assign fill_tag_vline       = tracker_vline[fill_tag];
-
-  // request register
-  always_ff @(posedge core_clk) begin
-    pf_valid <= core_rst_n && (take || (pf_valid && !pf_ready));
-  end
-
-  // The request outputs are cleared when the request leaves, so they are 0
-  // whenever pf_valid is 0 without a gate after the register.
-  teruelo_top_gated_register #(.WIDTH(52)) u_request (
-    .clk     (core_clk),
-    .scan_en (scan_en),
-    .enable  (!core_rst_n || take || prefetch_taken),
-    .d       ((core_rst_n && take) ? {candidate_pline, new_tag} : 52'b0),
-    .q       ({pf_pline, pf_tag})
-  );
 
 endmodule
