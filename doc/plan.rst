@@ -105,9 +105,10 @@ Insert path
 The insert path has no latency bound and is pipelined freely. A fill goes
 through these stages:
 
-#. fill register at the south edge, credit check
-#. tracker read (tag to virtual line address, outstanding bit), bypass or
-   staging decision
+#. fill register at the south edge
+#. credit and tag checks and the tracker read (tag to virtual line address,
+   outstanding bit), into a line register
+#. bypass or staging decision from the line register
 #. dispatch register in front of the bank's pins, or a staging write and a
    later staging read into that register
 #. bank input buffer, which returns ``insert_credit`` when a slot frees
