@@ -9,3 +9,8 @@ PNR_TOOL = laypnr
 
 SYNTH = $(PIN_CPUS) $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PIN_CPUS) $(PNR_TOOL) -exit
+
+# Open tools: the GDS merge (KLayout's Python module) and layout pictures
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_MERGE = $(PIN_CPUS) $(PYTHON_EXE) scripts/merge_gds.py
+LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit
