@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: bank FORCE
 
-bank: place-bank abstract-bank
+bank: place-bank gds-bank abstract-bank
 
 # Sources of a level, from its design file
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2>/dev/null)
@@ -45,7 +45,7 @@ bank_module := teruelo_bank
 define level_rules
 $(1)_dir := $(BUILD_ROOT)/$(1)
 $(1)_sdc ?= $$(wildcard constraints/*_$(1)_*.sdc)
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) image-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
 
 $$($(1)_dir)/synth.stamp: FORCE
 	$$(call stamp,$$(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl tools/tools.mk flow/kit.tcl flow/$(1).tcl $$($(1)_sdc),$$(SYNTH) $$(THREADS))
@@ -93,6 +93,36 @@ $$($(1)_dir)/place.stamp: FORCE
 $$($(1)_dir)/place.odb: $$($(1)_dir)/place.stamp $$($(1)_dir)/scan_stitch.odb
 	$$(call layout_stage,$(1),place)
 
+$$($(1)_dir)/cts.stamp: FORCE
+	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+
+$$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.stamp $$($(1)_dir)/place.odb
+	$$(call layout_stage,$(1),cts)
+
+$$($(1)_dir)/route.stamp: FORCE
+	$$(call stamp,$$($(1)_dir)/cts.odb flow/route.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+
+$$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/cts.odb
+	$$(call layout_stage,$(1),route)
+
+$$($(1)_dir)/final.stamp: FORCE
+	$$(call stamp,$$($(1)_dir)/route.odb flow/final.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+
+# The final stage writes the netlist and parasitics beside its .odb and .def.
+$$($(1)_dir)/final.odb: $$($(1)_dir)/final.stamp $$($(1)_dir)/route.odb
+	$$(call layout_stage,$(1),final)
+
+# Cells stay instances of the kit's GDS. The fakeram macros have no GDS, so
+# they stay empty cells.
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final.odb scripts/merge_gds.py flow/kit.tcl
+	@echo "[$(1)] GDS"
+	$$(GDS_MERGE) --def $$($(1)_dir)/final.def --out $$@ \
+	  > $$($(1)_dir)/logs/gds.log 2>&1 || { tail -30 $$($(1)_dir)/logs/gds.log; exit 1; }
+
+$$($(1)_dir)/final.png: $$($(1)_dir)/final.odb scripts/layout_image.tcl
+	BUILD_DIR=$$($(1)_dir) IMAGE=$$@ IMAGE_WIDTH=480 $$(LAYOUT_IMAGE) scripts/layout_image.tcl \
+	  > $$($(1)_dir)/logs/image.log 2>&1 || { tail -30 $$($(1)_dir)/logs/image.log; exit 1; }
+
 $$($(1)_dir)/check_floorplan.log: $$($(1)_dir)/place.odb scripts/check_floorplan.tcl flow/$(1).tcl signoff/$(1).limits.toml
 	@echo "[$(1)] floorplan and scan check"
 	LEVEL=$(1) BUILD_DIR=$$($(1)_dir) THREADS=$$(THREADS) $$(PNR) scripts/check_floorplan.tcl > $$@.new 2>&1 \
@@ -101,14 +131,14 @@ $$($(1)_dir)/check_floorplan.log: $$($(1)_dir)/place.odb scripts/check_floorplan
 	@mv $$@.new $$@
 
 $$($(1)_dir)/abstract.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/place.odb flow/abstract.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/final.odb flow/abstract.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
 
 # The abstract: LEF, and Liberty written in one session for each corner
-$$($(1)_dir)/abstract/$$($(1)_module).lef: $$($(1)_dir)/abstract.stamp $$($(1)_dir)/place.odb
+$$($(1)_dir)/abstract/$$($(1)_module).lef: $$($(1)_dir)/abstract.stamp $$($(1)_dir)/final.odb
 	@mkdir -p $$($(1)_dir)/abstract
 	$$(call layout_stage,$(1),abstract,lef)
 
-$$($(1)_dir)/abstract/$$($(1)_module)_%.lib: $$($(1)_dir)/abstract.stamp $$($(1)_dir)/place.odb
+$$($(1)_dir)/abstract/$$($(1)_module)_%.lib: $$($(1)_dir)/abstract.stamp $$($(1)_dir)/final.odb
 	@mkdir -p $$($(1)_dir)/abstract
 	$$(call layout_stage,$(1),abstract,$$*)
 
@@ -117,6 +147,11 @@ floorplan-$(1): $$($(1)_dir)/floorplan.odb
 pdn-$(1): $$($(1)_dir)/pdn.odb
 scan-$(1): $$($(1)_dir)/scan_stitch.odb
 place-$(1): $$($(1)_dir)/place.odb $$($(1)_dir)/check_floorplan.log
+cts-$(1): $$($(1)_dir)/cts.odb
+route-$(1): $$($(1)_dir)/route.odb
+final-$(1): $$($(1)_dir)/final.odb
+gds-$(1): $$($(1)_dir)/final.gds
+image-$(1): $$($(1)_dir)/final.png
 abstract-$(1): $$($(1)_dir)/abstract/$$($(1)_module).lef $$(foreach corner,SS TT FF,$$($(1)_dir)/abstract/$$($(1)_module)_$$(corner).lib)
 check-floorplan-$(1): $$($(1)_dir)/check_floorplan.log
 clean-$(1):

@@ -1,4 +1,4 @@
-# Abstract of a placed level for the level above: LEF, or Liberty at one
+# Abstract of a finished level for the level above: LEF, or Liberty at one
 # corner (VIEW is lef or a corner's Liberty tag)
 
 source [file dirname [info script]]/common.tcl
@@ -9,14 +9,14 @@ file mkdir $out_dir
 
 if {$view eq "lef"} {
   read_views {slow}
-  read_db $build_dir/place.odb
+  read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $out_dir/$top_module.lef
   exit
 }
 
 set corner [lindex $corners [expr {[lsearch -exact $corners $view] - 1}]]
 read_views [list $corner]
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # The view is written without the driving cells of the ports, which would
 # otherwise count into every arc. Only one corner is loaded, so that each
@@ -28,8 +28,14 @@ foreach line [split $sdc_text \n] {
   if {![string match "set_driving_cell *" [string trim $line]]} { puts $out $line }
 }
 close $out
-read_sdc $views_sdc
-source $layer_rc_script
 
-estimate_parasitics -placement
+# The SDC finds the registers' mean clock arrival on the routed wires, and
+# its port loads need the parasitics read again after it.
+source $layer_rc_script
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $views_sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
 write_timing_model -library_name ${top_module}_$view -cell_name $top_module $out_dir/${top_module}_$view.lib

@@ -56,6 +56,7 @@ set scan_band 5.4
 
 # Reset registers sample these ports and stay off the chains.
 set reset_ports {core_rst_n ring_rst_n}
+set plain_registers {}
 
 # placement
 set place_density 0.68
@@ -64,3 +65,26 @@ set max_fanout 24
 set repair_slew_margin 10
 set repair_cap_margin 10
 set slvt_share_limit 0.28
+
+# clock tree
+# The SRAMs hang on the register tree, so they get no tree of their own.
+# The slew aim holds at SS, which keeps TT well under its 60 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 55
+set clock_max_skew 30
+
+# timing repair after the tree
+set setup_margin 10
+set hold_margin 15
+
+# global and detailed routing
+set route_adjustment 0.25
+
+# final
+# Rows next to SLVT cells take SLVT fill, so both flavours are offered.
+set fill_masters [concat $fill_cells [lmap cell $fill_cells { string map {_75t_L _75t_SL} $cell }]]
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]

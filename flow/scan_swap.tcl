@@ -15,6 +15,15 @@ proc samples_reset {cell} {
   return 0
 }
 
+# Later stages of a reset synchronizer stay plain too, by name from the
+# level's settings.
+proc is_plain_register {name} {
+  foreach pattern $::plain_registers {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # The scan twin has two more pins, so the flop is made anew under its own
 # name and takes over the nets of the old one.
 proc swap_to_scan {inst twin} {
@@ -39,7 +48,7 @@ foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
   set name [[$inst getMaster] getName]
   if {![dict exists $twin_of $name]} continue
-  if {[samples_reset $cell]} {
+  if {[samples_reset $cell] || [is_plain_register [$inst getName]]} {
     lappend kept [$inst getName]
   } else {
     lappend swaps $inst [$db findMaster [dict get $twin_of $name]]

@@ -127,6 +127,9 @@ set scan_out_port scan_out
 set scan_band 5.4
 set reset_ports {core_rst_n ring_rst_n}
 
+# Second stages of the reset synchronizers stay off the chains as well.
+set plain_registers {u_reset.u_core_sync.* u_reset.u_ring_sync.*}
+
 # placement
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_L
