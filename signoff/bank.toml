@@ -70,3 +70,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["lookup_resp_target[0]"]
+reason = "targets are halfword aligned, so bit 0 of every target is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["insert_vline[0]", "insert_vline[1]", "lookup_pc[0]"]
+reason = "vline[1:0] selects the bank, so it is the bank's own number on every line sent to it, and the specification ignores lookup_pc[0]"
+
+# Crossings between ring_clk and core_clk, all inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.ack"]
+reason = "the four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_alive"]
+reason = "the core domain's reset state, synchronized into the ring domain so that accesses during a core reset are dropped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_value"]
+reason = "read data is loaded before the acknowledge rises and is held until the request falls; the ring side takes it only after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address", "u_ring_node.access_data", "u_ring_node.frame_write"]
+reason = "address, data and direction are held from before the request rises until the acknowledge falls; the core side uses them only after its request synchronizer"
