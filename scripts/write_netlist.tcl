@@ -1,0 +1,4 @@
+# Writes the netlist of a layout database
+
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)
