@@ -9,6 +9,7 @@ DESIGNS ?= designs
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: bank FORCE
 
@@ -163,3 +164,134 @@ $(eval $(call level_rules,bank))
 -include flow/top.mk
 
 FORCE:
+
+
+# Own checks: scan shift and reset simulation, SLVT share, equivalence.
+# The top's files are copied first, since its build folder may be rewritten
+# while a check runs.
+
+.PHONY: checks scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top eqcheck-bank eqcheck-top
+
+checks: scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top eqcheck-bank eqcheck-top
+
+check_dir := $(BUILD_ROOT)/checks
+kit_dir := $(FLOW_HOME)/platforms/asap7
+kit_cell_libs = $(addprefix $(kit_dir)/lib/NLDM/asap7sc7p5t_,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  OA_$(1)_SS_nldm_211120.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib)
+kit_macro_libs = $(foreach macro,$(1),$(kit_dir)/lib/NLDM/$(macro).lib)
+kit_cell_lefs = $(kit_dir)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(kit_dir)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGNS)/$(1).json)
+
+bank_srams := fakeram_256x128
+top_srams := fakeram_256x64 fakeram7_64x256 fakeram7_64x28
+slvt_limit := 0.28
+
+# Inputs, which a check of a bad input can replace. The bank's netlist and
+# scan report serve the top's scan check as well.
+SCAN_BANK_NETLIST ?= $(BUILD_ROOT)/bank/final.v
+SCAN_BANK_REPORT ?= $(BUILD_ROOT)/bank/reports/scan_chains.txt
+EQ_BANK_NETLIST ?= $(BUILD_ROOT)/bank/final.v
+SLVT_BANK_DEF ?= $(BUILD_ROOT)/bank/final.def
+SLVT_TOP_DEF ?= $(check_dir)/top/layout.def
+EQ_TOP_NETLIST ?= $(check_dir)/top/netlist.v
+RESET_SIM_REPLACE ?=
+
+cell_models := $(check_dir)/cells/asap7_cells.v
+
+$(cell_models): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(kit_dir)/verilog/stdcell --flavour L --flavour SL --out $@
+
+# Snapshot of the top: its final netlist, or one written from its latest
+# layout database, the scan report and the latest DEF
+top_snapshot := $(check_dir)/top/snapshot.txt
+
+$(top_snapshot): FORCE
+	@mkdir -p $(@D)
+	@rm -f $(@D)/netlist.v $(@D)/layout.odb $(@D)/layout.def $@
+	@if [ -f $(BUILD_ROOT)/top/final.v ]; then \
+	  cp $(BUILD_ROOT)/top/final.v $(@D)/netlist.v && echo "netlist final.v" > $@.new; \
+	else \
+	  for stage in route cts place; do \
+	    if [ -f $(BUILD_ROOT)/top/$$stage.odb ]; then cp $(BUILD_ROOT)/top/$$stage.odb $(@D)/layout.odb; echo "netlist $$stage.odb" > $@.new; break; fi; \
+	  done; \
+	  [ -f $(@D)/layout.odb ] || { echo "no top layout in $(BUILD_ROOT)/top"; exit 1; }; \
+	  $(call write_netlist,$(@D)/layout.odb,$(@D)/netlist.v) > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; exit 1; }; \
+	fi
+	@for stage in final route cts place; do \
+	  if [ -f $(BUILD_ROOT)/top/$$stage.def ]; then cp $(BUILD_ROOT)/top/$$stage.def $(@D)/layout.def; echo "def $$stage.def" >> $@.new; break; fi; \
+	done
+	@cp $(BUILD_ROOT)/top/reports/scan_chains.txt $(@D)/scan_chains.txt
+	@mv $@.new $@
+	@sed 's/^/[top snapshot] /' $@
+
+# Scan shift simulation. The chain trace gives each chain's polarity from
+# the netlist and its length from the scan reports, and fails where the two
+# disagree on a length.
+scan-sim-bank: $(cell_models)
+	@mkdir -p $(check_dir)/bank
+	python3 scripts/scan_chains.py --top teruelo_bank --netlist $(SCAN_BANK_NETLIST) \
+	  $(addprefix --liberty ,$(call kit_cell_libs,LVT) $(call kit_cell_libs,SLVT) $(call kit_macro_libs,$(bank_srams))) \
+	  --report teruelo_bank=$(SCAN_BANK_REPORT) --plusargs $(check_dir)/bank/chains.f
+	$(GATE_SIM) $(cell_models) $(addprefix models/,$(addsuffix .sv,$(bank_srams))) $(SCAN_BANK_NETLIST) tb/scan_shift_tb.sv \
+	  $(call sim_top,scan_shift_tb) $(call sim_plusargs,$(check_dir)/bank/chains.f) > $(check_dir)/bank/scan_shift.log 2>&1 \
+	  || { grep -v "^scan shift: chain" $(check_dir)/bank/scan_shift.log | tail -20; exit 1; }
+	@grep -q "^SCAN SHIFT PASS" $(check_dir)/bank/scan_shift.log
+	@grep -E "^scan shift|^SCAN SHIFT" $(check_dir)/bank/scan_shift.log
+
+scan-sim-top: $(cell_models) $(top_snapshot)
+	python3 scripts/scan_chains.py --top teruelo_btb --netlist $(check_dir)/top/netlist.v --netlist $(SCAN_BANK_NETLIST) \
+	  $(addprefix --liberty ,$(call kit_cell_libs,LVT) $(call kit_cell_libs,SLVT) $(call kit_macro_libs,$(bank_srams) $(top_srams))) \
+	  --report teruelo_btb=$(check_dir)/top/scan_chains.txt --report teruelo_bank=$(SCAN_BANK_REPORT) \
+	  --plusargs $(check_dir)/top/chains.f
+	$(GATE_SIM) $(call sim_define,SCAN_TOP) $(cell_models) $(wildcard models/*.sv) $(SCAN_BANK_NETLIST) $(check_dir)/top/netlist.v \
+	  tb/scan_shift_tb.sv $(call sim_top,scan_shift_tb) $(call sim_plusargs,$(check_dir)/top/chains.f) > $(check_dir)/top/scan_shift.log 2>&1 \
+	  || { grep -v "^scan shift: chain" $(check_dir)/top/scan_shift.log | tail -20; exit 1; }
+	@grep -q "^SCAN SHIFT PASS" $(check_dir)/top/scan_shift.log
+	@grep -E "^scan shift|^SCAN SHIFT" $(check_dir)/top/scan_shift.log
+
+# Four-state reset simulation of the top's RTL. RESET_SIM_REPLACE names
+# files that stand in for the RTL files of the same name.
+reset_sim_sources = $(filter-out $(addprefix %/,$(notdir $(RESET_SIM_REPLACE))),$(call design_files,top)) $(RESET_SIM_REPLACE)
+
+reset-sim: $(cell_models)
+	@mkdir -p $(check_dir)/reset
+	$(RTL_SIM) $(cell_models) $(wildcard models/*.sv) $(reset_sim_sources) tb/reset_xcheck_tb.sv \
+	  $(call sim_top,reset_xcheck_tb) > $(check_dir)/reset/reset_xcheck.log 2>&1 \
+	  || { tail -20 $(check_dir)/reset/reset_xcheck.log; exit 1; }
+	@grep -q "^RESET XCHECK PASS" $(check_dir)/reset/reset_xcheck.log
+	@grep -E "^reset:|^RESET XCHECK" $(check_dir)/reset/reset_xcheck.log
+
+# SLVT share of the standard cells
+slvt-bank:
+	python3 scripts/slvt_share.py --name bank --def $(SLVT_BANK_DEF) $(addprefix --lef ,$(kit_cell_lefs)) --limit $(slvt_limit)
+
+slvt-top: $(top_snapshot)
+	python3 scripts/slvt_share.py --name top --def $(SLVT_TOP_DEF) $(addprefix --lef ,$(kit_cell_lefs)) \
+	  --block teruelo_bank=$(BUILD_ROOT)/bank/final.def --limit $(slvt_limit)
+
+# Equivalence of each level's last netlist with its RTL
+eq_settings = $(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl tools/eqcheck/synth_stages.tcl tools/checks.mk \
+  flow/kit.tcl flow/$(1).tcl $(wildcard constraints/*.sdc)
+
+$(check_dir)/eq_bank/synth.stamp: FORCE
+	$(call stamp,$(call eq_settings,bank),$(SYNTH_TOOL))
+
+$(check_dir)/eq_top/synth.stamp: FORCE
+	$(call stamp,$(call eq_settings,top) $(wildcard $(BUILD_ROOT)/bank/abstract/*),$(SYNTH_TOOL))
+
+$(check_dir)/eq_%/synth/synth.v: $(check_dir)/eq_%/synth.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)/reports
+	@echo "[$*] synthesis with stages"
+	$(call eq_stages,$*,$(@D),$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+eqcheck-bank: $(check_dir)/eq_bank/synth/synth.v
+	$(call eq_run,$(check_dir)/eq_bank,teruelo_bank,$(call kit_cell_libs,LVT) $(call kit_macro_libs,$(bank_srams)),\
+	  $(call kit_cell_libs,LVT) $(call kit_cell_libs,SLVT) $(call kit_macro_libs,$(bank_srams)),,$(call design_clocks,bank),\
+	  $(EQ_BANK_NETLIST),$(call design_files,bank))
+
+eqcheck-top: $(check_dir)/eq_top/synth/synth.v $(top_snapshot)
+	$(call eq_run,$(check_dir)/eq_top,teruelo_btb,$(call kit_cell_libs,LVT) $(call kit_macro_libs,$(top_srams)),\
+	  $(call kit_cell_libs,LVT) $(call kit_cell_libs,SLVT) $(call kit_macro_libs,$(top_srams)),teruelo_bank,$(call design_clocks,top),\
+	  $(EQ_TOP_NETLIST),$(call design_files,top))
