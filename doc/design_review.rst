@@ -11,12 +11,12 @@ was eased. A second reading of the fixed plan added DR-13.
 The SLVT share and the list of banned cells were not reviewed, because the
 plan left both to the specification.
 
-No covering test or run has been run yet, so every status is planned. The
-testbench with its runs, the four-state reset simulation and the top's drop
-analysis with the banks' loads are not written yet. The floorplan check after
-placement, the top-level global route and the sign-off timing are steps of
-the flow and have not been run. The run names are those of the Teruelo-BTB
-plan, section Verification.
+The status column still reads planned. Since it was written, the testbench
+runs that cover DR-1 to DR-8 (directed, workload, loop, core_reset,
+both_resets, ring) all pass on the RTL, and the top's region density check
+(DR-9) passes after placement with the hub at 30%. DR-10 to DR-13 rest on the
+top's routing, sign-off timing and drop analysis, which are not yet part of
+the committed flow.
 
 .. list-table::
    :header-rows: 1
