@@ -81,7 +81,8 @@
       "+test=both_resets",
       "+test=ring",
       "+test=directed",
-      "+test=loop"
+      "+test=loop",
+      "+test=replacement"
     ],
     "instance": "dut.u_bank0"
   },

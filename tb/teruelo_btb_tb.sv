@@ -431,6 +431,19 @@ module teruelo_btb_tb;
     return candidates[rng.below(candidates.size())];
   endfunction
 
+  // Lines whose content a test has laid out; the L2 returns them instead of the drawn code
+  logic [511:0] crafted_data [logic [45:0]];
+  logic [31:0] crafted_bitmap [logic [45:0]];
+
+  function automatic void fill_content(logic [45:0] pline, output logic [511:0] data, output logic [31:0] bitmap);
+    if (crafted_data.exists(pline)) begin
+      data = crafted_data[pline];
+      bitmap = crafted_bitmap[pline];
+    end else begin
+      line_content(pline, data, bitmap);
+    end
+  endfunction
+
   task automatic drive_core();
     bit valid;
     logic [47:0] pc;
@@ -462,7 +475,7 @@ module teruelo_btb_tb;
     fill_data = {16{rng.next()}};
     fill_bitmap = rng.next();
     if (l2_injects.size() > 0 && (l2_injects[0].ignore_credit || l2_credits > 0)) begin
-      line_content(l2_injects[0].pline, data, bitmap);
+      fill_content(l2_injects[0].pline, data, bitmap);
       fill_valid = 1'b1;
       fill_tag = l2_injects[0].tag;
       fill_data = data;
@@ -471,7 +484,7 @@ module teruelo_btb_tb;
     end else if (!l2_hold && l2_credits > 0 && core_rst_n) begin
       pick = l2_pick(next_edge);
       if (pick >= 0) begin
-        line_content(l2_queue[pick].pline, data, bitmap);
+        fill_content(l2_queue[pick].pline, data, bitmap);
         fill_valid = 1'b1;
         fill_tag = l2_queue[pick].tag;
         fill_data = data;
@@ -2556,6 +2569,550 @@ module teruelo_btb_tb;
     finish_checks(9'h030, 6'h3e);
   endtask
 
+  // Replacement tests
+
+  // A lookup in the stream that only holds the slot
+  localparam logic [47:0] NO_LOOKUP = '1;
+
+  // Ways merged after the four fills of a footprint set, one row per set pattern. Every
+  // row ends with merges of ways 0 and 1, so the fifth region takes its victim from b2
+  // after two writes that leave it alone.
+  localparam int FOOTPRINT_MERGES [4][3] = '{'{2, 0, 1}, '{3, 1, 0}, '{2, 1, 0}, '{3, 0, 1}};
+
+  function automatic int footprint_pattern(int set);
+    return (set + set / 4 + set / 16) % 4;
+  endfunction
+
+  // Region trained at each step of a set: four new ones, three merges, a fifth new one
+  function automatic int footprint_step_region(int set, int step);
+    if (step < 4)
+      return step;
+    if (step < 7)
+      return FOOTPRINT_MERGES[footprint_pattern(set)][step - 4];
+    return 4;
+  endfunction
+
+  // Line of a region for its first training, its merge and its miss (purpose 0, 1, 2)
+  function automatic logic [41:0] footprint_line(logic [36:0] region, int set, int k, int purpose);
+    int first;
+    first = (set + 5 * k) % 32;
+    return region_line(region, (first + (purpose == 0 ? 0 : purpose == 1 ? 9 : 20)) % 32);
+  endfunction
+
+  // Waits until the lookup stream has gone past position, or has ended
+  task automatic wait_stream(int total, int position);
+    while (lookup_queue.size() > 0 && total - lookup_queue.size() < position)
+      wait_edges(1);
+  endtask
+
+  // Pushes regions out of the accumulation table with lookups 9 edges apart
+  task automatic push_out_training(logic [36:0] base);
+    for (int c = 0; c < 8; c++) begin
+      lookup_queue.push_back(line_pc(region_line(base + 37'(c), 0), 0));
+      repeat (8)
+        lookup_queue.push_back(NO_LOOKUP);
+    end
+  endtask
+
+  task automatic set_bank_configs(logic [1:0] value);
+    int ids[$];
+    logic [47:0] result;
+    bit lost;
+    for (int b = 0; b < BANKS; b++) begin
+      ring_space(node_of_bank(b));
+      ids.push_back(ring_post(ring_header(node_of_bank(b), 1), 8'h00, {30'd0, value}, 1));
+    end
+    foreach (ids[i]) begin
+      ring_collect_result(ids[i], result, lost);
+      if (lost || !result[1])
+        fail("CONFIG write to a bank refused");
+    end
+  endtask
+
+  // Five regions of every footprint set, written one at a time through the accumulation
+  // table, then a miss on each. Evicting lookups are 8 or 9 edges apart, so no write can
+  // find the write queue full, and the writes of a set are done in lookup order. The
+  // fifth region takes the first victim of its set after reset; the PLRU bits that reset
+  // leaves never choose it, because the four fills write all three before the set is full.
+  task automatic footprint_replacement();
+    logic [36:0] regions [256][5];
+    int group_end [16];
+    int total;
+    int set;
+    int k;
+    int gap;
+    for (int s = 0; s < 256; s++)
+      for (int r = 0; r < 5; r++)
+        regions[s][r] = {26'(rng.next()), 3'(r), 8'(s)};
+
+    // The banks discard the lines that the misses bring
+    set_bank_configs(2'b01);
+    lookup_mode = LOOKUP_OFF;
+    miss_auto = 0;
+    miss_occupancy_limit = 3;
+    ready_mode = READY_ALWAYS;
+    l2_latency_min = 1;
+    l2_latency_max = 12;
+
+    // Sixteen sets at a time, spread over the table
+    gap = 0;
+    for (int g = 0; g < 16; g++) begin
+      for (int step = 0; step < 8; step++) begin
+        for (int i = 0; i < 16; i++) begin
+          set = 16 * i + g;
+          k = footprint_step_region(set, step);
+          lookup_queue.push_back(line_pc(footprint_line(regions[set][k], set, k, (step >= 4 && step < 7) ? 1 : 0), rng.below(64)));
+          repeat (7 + gap)
+            lookup_queue.push_back(NO_LOOKUP);
+          gap = 1 - gap;
+        end
+      end
+      group_end[g] = lookup_queue.size();
+    end
+    push_out_training({29'h1ead_0000, 8'd0});
+    total = lookup_queue.size();
+
+    // Misses of a group once the next group has pushed its regions out and their writes are due
+    for (int g = 0; g < 16; g++) begin
+      wait_stream(total, group_end[g] + 32 * 17);
+      wait_edges(30);
+      for (int i = 0; i < 16; i++)
+        if (!prefetch.footprint_settled(16 * i + g, edge_count))
+          fail($sformatf("footprint set %0d has more than one possible state before its misses", 16 * i + g));
+      for (int r = 0; r < 5; r++)
+        for (int i = 0; i < 16; i++) begin
+          set = 16 * i + g;
+          add_miss(footprint_line(regions[set][r], set, r, 2), 0);
+        end
+    end
+    wait_misses();
+    quiesce();
+  endtask
+
+  // Lines touched before the fifth, sixth and seventh line go in, one row per set pattern.
+  // Lines are named by phase (lines 0 to 3 fill ways 0 to 3). In every row, a wrong
+  // update of any one PLRU bit, or a touch that is lost or also applied at an insert,
+  // makes the set give up another line at one of the three inserts.
+  localparam int TOUCH_COUNT [7][3] = '{'{0, 2, 1}, '{1, 1, 0}, '{2, 1, 1}, '{2, 0, 2}, '{1, 2, 0}, '{2, 1, 1}, '{2, 1, 0}};
+  localparam int TOUCH_LINES [7][3][2] = '{
+    '{'{0, 0}, '{1, 2}, '{1, 0}},
+    '{'{2, 0}, '{1, 0}, '{0, 0}},
+    '{'{0, 2}, '{4, 0}, '{2, 0}},
+    '{'{2, 1}, '{0, 0}, '{1, 2}},
+    '{'{2, 0}, '{1, 0}, '{0, 0}},
+    '{'{3, 2}, '{1, 0}, '{3, 0}},
+    '{'{1, 2}, '{1, 0}, '{0, 0}}
+  };
+
+  typedef struct {
+    logic [47:0] pc;
+    int bank;
+    int index;
+    int way;
+    bit last;
+  } touch_t;
+
+  function automatic int touch_pattern(int bank, int set);
+    return (set + 3 * bank + set / 16) % 7;
+  endfunction
+
+  function automatic bit branches_everywhere(logic [36:0] region);
+    logic [41:0] line;
+    logic [511:0] data;
+    logic [31:0] bitmap;
+    int found;
+    for (int i = 0; i < 32; i++) begin
+      line = region_line(region, i);
+      line_content({frame_of(line[41:6]), line[5:0]}, data, bitmap);
+      void'(predecode(data, bitmap, found));
+      if (found == 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Halfword offset of one of the line's stored branches, chosen by pick
+  function automatic int branch_offset(logic [41:0] line, int pick);
+    logic [511:0] data;
+    logic [31:0] bitmap;
+    logic [115:0] slots;
+    int found;
+    int used;
+    line_content({frame_of(line[41:6]), line[5:0]}, data, bitmap);
+    slots = predecode(data, bitmap, found);
+    used = found > 4 ? 4 : found;
+    if (used == 0)
+      return 0;
+    return slots[29 * (pick % used) + 24 +: 5];
+  endfunction
+
+  // Wait for every request, fill and credit, then take every insert as done
+  task automatic settle_inserts();
+    int quiet;
+    quiet = 0;
+    while (quiet < 40) begin
+      wait_edges(1);
+      if (miss_queue.size() == 0 && lookup_queue.size() == 0 && l2_queue.size() == 0 && free_tags() == '1
+          && l2_credits == CREDITS && pf_valid !== 1'b1)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (!prefetch.drain(edge_count))
+      fail(prefetch.complaint);
+    btb.settle_all();
+  endtask
+
+  task automatic require_settled(string what);
+    for (int index = 0; index < BANKS * SETS; index++)
+      if (!btb.settled(index))
+        fail($sformatf("bank %0d set %0d has more than one possible state %s", index / SETS, index % SETS, what));
+  endtask
+
+  // Lookups of every line of a region, one after the other
+  task automatic train_whole_region(logic [36:0] region);
+    for (int i = 0; i < 32; i++)
+      lookup_queue.push_back(line_pc(region_line(region, i), rng.below(64)));
+  endtask
+
+  logic [36:0] bank_regions [7][32];
+  bit given_up_seen [7][1024];
+
+  // Looks up each line of the first phases that the model holds as given up, once
+  task automatic lookup_given_up(int phases);
+    logic [11:0] tags[$];
+    int bank;
+    int set;
+    bit held;
+    for (int i = 0; i < 32; i++)
+      for (int c = 0; c < 32; c++) begin
+        bank = i % 4;
+        set = 8 * c + i / 4;
+        btb.present_tags(bank * SETS + set, tags);
+        if (tags.size() != 4)
+          fail($sformatf("bank %0d set %0d holds %0d lines, expected 4", bank, set, tags.size()));
+        for (int p = 0; p < phases; p++) begin
+          held = 0;
+          foreach (tags[w])
+            if (tags[w] == partial_tag(region_line(bank_regions[p][c], i)))
+              held = 1;
+          if (!held && !given_up_seen[p][32 * c + i])
+            lookup_queue.push_back(line_pc(region_line(bank_regions[p][c], i), 0));
+          given_up_seen[p][32 * c + i] = !held;
+        end
+      end
+    wait_lookups();
+  endtask
+
+  // One round of touches. In every bank the round ends with a touch of way 2 and then
+  // one of way 0 or 1, each the last touch of its own set, so that a set that also took
+  // the touches of other sets would give up way 3, which no pattern gives up at all
+  // three inserts.
+  task automatic touch_round(int round, int phase);
+    touch_t touches[$];
+    touch_t touch;
+    logic [41:0] line;
+    int pattern;
+    int closing;
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 32; i++)
+        for (int c = 0; c < 32; c++) begin
+          pattern = touch_pattern(i % 4, 8 * c + i / 4);
+          if (TOUCH_COUNT[pattern][round] > k) begin
+            line = region_line(bank_regions[TOUCH_LINES[pattern][round][k]][c], i);
+            touch.pc = line_pc(line, 2 * branch_offset(line, c + phase));
+            touch.bank = i % 4;
+            touch.index = touch.bank * SETS + 8 * c + i / 4;
+            touch.way = btb.tag_way(touch.index, partial_tag(line));
+            touch.last = TOUCH_COUNT[pattern][round] == k + 1;
+            touches.push_back(touch);
+          end
+        end
+    for (int b = 0; b < BANKS; b++)
+      for (int want = 0; want < 2; want++) begin
+        closing = -1;
+        foreach (touches[n])
+          if (touches[n].bank == b && touches[n].last && (want == 0 ? touches[n].way == 2 : touches[n].way == 0 || touches[n].way == 1))
+            closing = n;
+        if (closing < 0) begin
+          fail($sformatf("touch round %0d has no touch to close bank %0d with", round, b));
+          continue;
+        end
+        touch = touches[closing];
+        touches.delete(closing);
+        touches.push_back(touch);
+      end
+    foreach (touches[n])
+      lookup_queue.push_back(touches[n].pc);
+    wait_lookups();
+  endtask
+
+  // Seven lines in every set of every bank, from seven regions per column of eight sets.
+  // A miss on a trained region fills its 32 lines, one in each of eight sets of four
+  // banks. Later regions are trained while the lines of the first phases go in; their
+  // lines are not in the banks yet, so these lookups touch nothing.
+  task automatic bank_replacement();
+    logic [11:0] tag;
+    bit clash;
+    int total;
+
+    for (int p = 0; p < 7; p++) begin
+      for (int c = 0; c < 32; c++) begin
+        do begin
+          bank_regions[p][c] = {29'(rng.next()), 3'(p), 5'(c)};
+          tag = partial_tag(region_line(bank_regions[p][c], 0));
+          clash = 0;
+          for (int q = 0; q < p; q++)
+            if (partial_tag(region_line(bank_regions[q][c], 0)) == tag)
+              clash = 1;
+        end while (clash || !branches_everywhere(bank_regions[p][c]));
+      end
+    end
+    for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 1024; i++)
+        given_up_seen[p][i] = 0;
+
+    lookup_mode = LOOKUP_OFF;
+    miss_auto = 0;
+    miss_occupancy_limit = 3;
+    ready_mode = READY_ALWAYS;
+    l2_latency_min = 1;
+    l2_latency_max = 12;
+
+    for (int c = 0; c < 32; c++)
+      train_whole_region(bank_regions[0][c]);
+    wait_lookups();
+
+    for (int p = 0; p < 7; p++) begin
+      // Touches by pattern, at one of the line's branches
+      if (p >= 4) begin
+        require_settled("before the touches");
+        touch_round(p - 4, p);
+      end
+
+      // Regions of the later phases; the last ones are pushed out before the touches
+      if (p < 4)
+        for (int c = 0; c < 32; c++)
+          train_whole_region(bank_regions[p + 1][c]);
+      if (p == 2 || p == 3)
+        for (int c = 0; c < 32; c++)
+          train_whole_region(bank_regions[p + 3][c]);
+      if (p == 3)
+        push_out_training({29'h1ead_1000, 8'd0});
+      total = lookup_queue.size();
+      for (int c = 0; c < 32; c++) begin
+        // The last regions of this phase leave the accumulation table with the next ones
+        if (c == 24 && p < 4) begin
+          wait_stream(total, 9 * 32);
+          wait_edges(30);
+        end
+        add_miss(region_line(bank_regions[p][c], (c + 7 * p) % 32), 0);
+      end
+      settle_inserts();
+
+      // The line that each set has given up
+      if (p >= 4) begin
+        require_settled("after an insert into full sets");
+        lookup_given_up(p + 1);
+      end
+    end
+  endtask
+
+  // Lines laid out by the test
+
+  // Three branches across the boundary of an aligned window of size halfwords ending at
+  // last (two in the window, one in the window below it), maybe one further down, one
+  // right after the window and maybe one more later
+  function automatic logic [31:0] straddle_pattern(int size, int last);
+    logic [31:0] branches;
+    int first;
+    int position;
+    branches = '0;
+    first = last - size + 1;
+    branches[rng.range(first, last)] = 1'b1;
+    do
+      position = rng.range(first, last);
+    while (branches[position]);
+    branches[position] = 1'b1;
+    branches[rng.range(first - size < 0 ? 0 : first - size, first - 1)] = 1'b1;
+    if (first - size > 0 && rng.chance(50))
+      branches[rng.range(0, first - size - 1)] = 1'b1;
+    branches[last + 1] = 1'b1;
+    if (last < 30 && rng.chance(50))
+      branches[rng.range(last + 2, 31)] = 1'b1;
+    return branches;
+  endfunction
+
+  // Five to nine branches, often with neighbours at the start of the line
+  function automatic logic [31:0] crowded_pattern();
+    logic [31:0] branches;
+    int count;
+    branches = '0;
+    count = rng.range(5, 9);
+    if (rng.chance(30))
+      branches[1:0] = 2'b11;
+    else if (rng.chance(40))
+      branches[2:1] = 2'b11;
+    while ($countones(branches) < count)
+      branches[rng.below(32)] = 1'b1;
+    return branches;
+  endfunction
+
+  // Compressed branches at the chosen halfwords and plain compressed code elsewhere, with
+  // some plain halfwords marked as well
+  function automatic void craft_line(logic [45:0] pline, logic [31:0] branches);
+    logic [63:0] state;
+    logic [511:0] data;
+    logic [31:0] bitmap;
+    state = {rng.next(), rng.next()};
+    for (int i = 0; i < 32; i++) begin
+      data[16 * i +: 16] = branches[i] ? branch16(state) : plain16(state);
+      bitmap[i] = branches[i] || draw(state) % 8 == 0;
+    end
+    crafted_data[pline] = data;
+    crafted_bitmap[pline] = bitmap;
+  endfunction
+
+  // Lookups at each stored branch of a line, and past the fourth when there are more
+  function automatic void branch_lookups(logic [41:0] line, ref logic [47:0] pcs[$]);
+    logic [511:0] data;
+    logic [31:0] bitmap;
+    logic [115:0] slots;
+    logic [4:0] offset;
+    int found;
+    pcs.delete();
+    fill_content({frame_of(line[41:6]), line[5:0]}, data, bitmap);
+    slots = predecode(data, bitmap, found);
+    if (found == 0)
+      pcs.push_back(line_pc(line, rng.below(64)));
+    for (int k = 0; k < 4 && k < found; k++) begin
+      offset = slots[29 * k + 24 +: 5];
+      pcs.push_back(line_pc(line, 2 * offset));
+    end
+    if (found > 4 && offset < 31)
+      pcs.push_back(line_pc(line, 2 * (offset + 1)));
+  endfunction
+
+  // Sixteen regions of laid-out lines, filled twice while lookups hold one bank at a time
+  // off its SRAMs (in every cycle, or with gaps of one to three cycles) and the L2 sends
+  // bursts, often for that bank alone. Every line is then looked up at each stored branch.
+  task automatic staged_contents();
+    logic [36:0] regions [16];
+    logic [36:0] blocker;
+    logic [41:0] line;
+    logic [47:0] pcs[$];
+    int straddles[$];
+    int bank;
+    int period;
+    int length;
+    int step;
+    int held_until;
+    int next_hold;
+    int blocker_index;
+    longint start;
+
+    foreach (regions[r])
+      regions[r] = {29'(rng.next()), 3'd6, 5'(2 * r + 1)};
+    blocker = {29'(rng.next()), 3'd7, 5'd30};
+    for (int size = 2; size <= 16; size *= 2)
+      for (int last = size; last <= 30; last++)
+        straddles.push_back(32 * size + last);
+    for (int b = 0; b < BANKS; b++)
+      for (int n = 0; n < 128; n++) begin
+        line = region_line(regions[n / 8], 4 * (n % 8) + b);
+        craft_line({frame_for_line(line), line[5:0]},
+                   n < straddles.size() ? straddle_pattern(straddles[n] / 32, straddles[n] % 32) : crowded_pattern());
+      end
+
+    foreach (regions[r])
+      train_whole_region(regions[r]);
+    push_out_training({29'h1ead_2000, 8'd0});
+    wait_lookups();
+    wait_edges(30);
+
+    lookup_mode = LOOKUP_OFF;
+    miss_auto = 0;
+    miss_occupancy_limit = 3;
+    ready_mode = READY_ALWAYS;
+    l2_random_order = 1;
+    l2_latency_min = 0;
+    l2_latency_max = 30;
+    for (int round = 0; round < 2; round++)
+      foreach (regions[r])
+        add_miss(region_line(regions[r], (5 * r + 11 * round) % 32), 0);
+
+    step = 0;
+    length = 0;
+    held_until = 0;
+    next_hold = 150;
+    blocker_index = 0;
+    start = edge_count;
+    while (miss_queue.size() > 0 || prefetch.busy() || l2_queue.size() > 0) begin
+      if (step >= length) begin
+        bank = rng.below(4);
+        period = rng.chance(70) ? 1 : rng.range(2, 4);
+        length = rng.range(30, 120);
+        l2_bank_mask = rng.chance(30) ? 4'(1 << bank) : 4'hf;
+        step = 0;
+      end
+      if (step % period == 0 || (period == 3 && step % 3 == 1 && length % 2 == 0)) begin
+        lookup_queue.push_back(line_pc(region_line(blocker, 4 * (blocker_index % 8) + bank), 0));
+        blocker_index++;
+      end else begin
+        lookup_queue.push_back(NO_LOOKUP);
+      end
+      step++;
+      if (edge_count - start == next_hold) begin
+        l2_hold = 1;
+        held_until = next_hold + rng.range(40, 80);
+        next_hold = held_until + rng.range(200, 400);
+      end
+      if (edge_count - start == held_until)
+        l2_hold = 0;
+      wait_edges(1);
+      if (edge_count - start > 20000) begin
+        fail("fills of the staging test never finished");
+        break;
+      end
+    end
+    l2_hold = 0;
+    l2_bank_mask = 4'hf;
+    wait_lookups();
+
+    // Every staged line must leave staging once its bank is free
+    start = edge_count;
+    while (!(l2_credits == CREDITS && free_tags() == '1 && pf_valid !== 1'b1)) begin
+      wait_edges(1);
+      if (edge_count - start > 2000) begin
+        fail($sformatf("credits not back 2000 cycles after the last fill: the L2 holds %0d", l2_credits));
+        finish_run();
+      end
+    end
+    quiesce();
+
+    for (int k = 0; k < 5; k++)
+      foreach (regions[r])
+        for (int i = 0; i < 32; i++) begin
+          branch_lookups(region_line(regions[r], i), pcs);
+          if (pcs.size() > k)
+            lookup_queue.push_back(pcs[k]);
+        end
+    wait_lookups();
+  endtask
+
+  task automatic test_replacement();
+    footprint_replacement();
+    note("footprint replacement done");
+    core_reset(core_reset_cycles());
+    wait_core_ready();
+    wait_edges(70);
+    bank_replacement();
+    note("bank replacement done");
+    staged_contents();
+    note("staged contents done");
+    ring_check_registers(9'h000, 6'h08, 0);
+  endtask
+
   // Main
 
   initial begin
@@ -2578,6 +3135,7 @@ module teruelo_btb_tb;
       "ring": test_ring();
       "directed": test_directed();
       "loop": test_loop();
+      "replacement": test_replacement();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -885,6 +885,24 @@ package teruelo_model;
       end
     endfunction
 
+    // A set with no open insert and one possible state
+    function bit settled(int index);
+      return sets[index].ops.size() == 0 && sets[index].cands.size() == 1;
+    endfunction
+
+    // Partial tags held by a settled set, in way order
+    function void present_tags(int index, ref logic [11:0] tags[$]);
+      tags.delete();
+      for (int w = 0; w < 4; w++)
+        if (sets[index].cands[0].valid[w])
+          tags.push_back(sets[index].cands[0].key[w][11:0]);
+    endfunction
+
+    // Way of a settled set that holds a partial tag, or -1
+    function int tag_way(int index, logic [11:0] tag);
+      return find_way(sets[index].cands[0], {20'd0, tag});
+    endfunction
+
     function int open_inserts();
       int count;
       count = 0;
@@ -1339,6 +1357,14 @@ package teruelo_model;
 
     function bit busy();
       return head_kind != 0 || queue.size() > 0;
+    endfunction
+
+    // Settles the writes due by stamp; 1 when the set then has one possible state
+    function bit footprint_settled(int set, longint stamp);
+      footprints[set].settle(footprints[set].required(stamp));
+      if (footprints[set].ops.size() == 0)
+        open_sets.delete(set);
+      return footprints[set].ops.size() == 0 && footprints[set].cands.size() == 1;
     endfunction
 
     function int footprint_open_writes();
