@@ -39,8 +39,9 @@ electrical, routing, DRC, LVS, equivalence and the RTL comparison; its
 open items are listed in `signoff/pending` with their figures. The top is
 built through placement by the committed flow; its clock tree, routing and
 full sign-off are open, and the picture above comes from a first routed run
-of scripts that have not landed yet. The top's mutation check catches 12 of
-20 control mutants against a bar of 14. The RTL is not frozen.
+of scripts that have not landed yet. The bench's mutation check at the top
+catches 29 of 30 mutants and 19 of 20 in control logic, and its coverage is
+98.5% of lines and 97.9% of branches. The RTL is not frozen.
 
 ## Building
 
