@@ -23,7 +23,13 @@ set tap_distance 25
 
 set pin_edge bottom
 set pin_span {0.5 1.0}
-set pin_layers_vertical {M3 M5}
+
+# Signal pins stand on M3 alone. A bank turned about the y axis (MY, R180)
+# can't put pins of two vertical layers on the top's tracks at once, and the
+# router then finds no way into the pins left off track. M3 is taken because
+# its 36 nm pitch fits all 726 pins on every second track of the half edge,
+# where M5 has room for only 667.
+set pin_layers_vertical {M3}
 set pin_layers_horizontal {M4 M6}
 
 # power grid
