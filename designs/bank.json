@@ -82,7 +82,9 @@
       "+test=ring",
       "+test=directed",
       "+test=loop",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=registers",
+      "+test=ways"
     ],
     "instance": "dut.u_bank0"
   },

@@ -426,6 +426,14 @@ directed         footprint and predecode cases: a trained region missed line by 
                  instruction at halfword 31, a fifth branch in a line
 loop             one line looked up every cycle while fills arrive, prints
                  ``FIGURE fill_lines_per_kcycle``
+replacement      full sets refilled in orders that reach every pseudo-LRU choice, checked
+                 through lookups of the lines that must have been replaced
+registers        every ring register of every node written with complementary patterns and
+                 read back, the addresses one bit away from a defined one, and a read
+                 value collected at several distances from its read
+ways             every set of every bank filled in the order 0, 1, 2, 3, 0, 2, 1, 3, each
+                 victim checked by lookup, and refills of present lines while lookups hold
+                 the banks' SRAMs
 ===============  ==============================================================================
 
 Our own scripts cover what the sign-off command does not:

@@ -928,7 +928,7 @@ module teruelo_btb_tb;
     if (written[node][index]) begin
       low = written_value[node][index] + raw_low - written_high[node][index];
       high = written_value[node][index] + raw_high - written_low[node][index];
-      if (low < written_value[node][index])
+      if (low < longint'(written_value[node][index]))
         low = written_value[node][index];
     end else begin
       low = raw_low;
@@ -3113,6 +3113,241 @@ module teruelo_btb_tb;
     ring_check_registers(9'h000, 6'h08, 0);
   endtask
 
+  // Register and collect tests
+
+  // Addresses one bit away from a defined bank register that are themselves unlisted
+  function automatic void bank_alias_addresses(ref logic [7:0] aliases[$]);
+    logic [7:0] defined[$];
+    logic [7:0] address;
+    bit seen [256];
+    aliases.delete();
+    defined.push_back(8'h00);
+    for (int i = 0; i < counter_count(1); i++)
+      defined.push_back(8'h10 + 8'(i));
+    foreach (defined[d])
+      for (int b = 0; b < 8; b++) begin
+        address = defined[d] ^ (8'd1 << b);
+        if (!register_exists(1, address) && !seen[address]) begin
+          seen[address] = 1;
+          aliases.push_back(address);
+        end
+      end
+  endfunction
+
+  function automatic logic [7:0] bank_register_address(int i);
+    return i == 0 ? 8'h00 : 8'h10 + 8'(i - 1);
+  endfunction
+
+  // Every register of every bank written with two complementary patterns and read back.
+  // Then, at u_bank0's node, every unlisted address one bit away from a defined one is
+  // written, the defined registers are read for changes and the unlisted ones for 0. The
+  // block is idle, so the counters hold what was written.
+  task automatic register_patterns();
+    logic [7:0] aliases[$];
+    bank_alias_addresses(aliases);
+    ring_threads = BANKS;
+    for (int n = 1; n < NODES; n++) begin
+      automatic int node = n;
+      fork
+        begin
+          logic [31:0] patterns[$];
+          logic [7:0] address;
+          logic [31:0] value;
+          bit ok;
+          patterns = '{32'h5555_5555, 32'haaaa_aaaa};
+          for (int i = 0; i <= counter_count(node); i++) begin
+            address = bank_register_address(i);
+            foreach (patterns[p]) begin
+              ring_write(node, address, patterns[p] ^ {24'd0, address}, ok);
+              if (!ok)
+                fail($sformatf("node %0d register %02h write refused", node, address));
+              ring_read(node, address, value, ok);
+              if (!ok)
+                fail($sformatf("node %0d register %02h read not served", node, address));
+            end
+          end
+          ring_write(node, 8'h00, 32'h3, ok);
+          if (node == node_of_bank(0)) begin
+            foreach (aliases[a]) begin
+              ring_write(node, aliases[a], 32'hffff_ffff, ok);
+              if (!ok)
+                fail($sformatf("node %0d write to unlisted %02h refused", node, aliases[a]));
+            end
+            for (int i = 0; i <= counter_count(node); i++) begin
+              ring_read(node, bank_register_address(i), value, ok);
+              if (!ok)
+                fail($sformatf("node %0d register %02h read not served", node, bank_register_address(i)));
+            end
+            foreach (aliases[a]) begin
+              ring_read(node, aliases[a], value, ok);
+              if (!ok || value != 0)
+                fail($sformatf("node %0d unlisted register %02h read %0d %h", node, aliases[a], ok, value));
+            end
+          end
+          ring_threads--;
+        end
+      join_none
+    end
+    while (ring_threads > 0)
+      @(posedge ring_clk);
+  endtask
+
+  // At each bank node, a read followed by collects, the first after one to six idle cycles
+  // and the rest back to back, so that one collect meets the node in each cycle in which
+  // the access is still finishing. The value is handed out once.
+  task automatic collect_sweep();
+    int ids[$];
+    logic [47:0] result;
+    bit lost;
+    int served;
+    for (int n = 1; n < NODES; n++)
+      for (int gap = 1; gap <= 6; gap++) begin
+        ring_space(n);
+        ids.delete();
+        ids.push_back(ring_post(ring_header(n, 2), 8'h00, rng.next(), 1));
+        ids.push_back(ring_post(ring_header(n, 3), 8'h00, rng.next(), gap));
+        for (int c = 0; c < 2; c++)
+          ids.push_back(ring_post(ring_header(n, 3), 8'h00, rng.next(), 1));
+        served = 0;
+        foreach (ids[i]) begin
+          ring_collect_result(ids[i], result, lost);
+          if (lost)
+            fail($sformatf("node %0d frame lost in the collect sweep", n));
+          else if (i == 0 && !result[1])
+            fail($sformatf("node %0d refused a read in the collect sweep", n));
+          else if (i > 0 && result[1])
+            served++;
+        end
+        if (served != 1)
+          fail($sformatf("node %0d handed out a read value %0d times, collect %0d idle cycles after the read",
+                         n, served, gap));
+      end
+  endtask
+
+  task automatic test_registers();
+    register_patterns();
+    collect_sweep();
+  endtask
+
+  // Replacement order test
+
+  // Way that each step writes in every set: four fills, then four inserts into the full
+  // set that take the victim from each PLRU bit as left by each kind of write
+  localparam int WAY_STEPS = 8;
+  localparam int STEP_WAY [WAY_STEPS] = '{0, 1, 2, 3, 0, 2, 1, 3};
+
+  logic [36:0] way_regions [WAY_STEPS][32];
+  int way_step [BANKS * SETS][4];
+
+  function automatic int column_index(int c, int i);
+    return (i % 4) * SETS + 8 * c + i / 4;
+  endfunction
+
+  // Lookups at halfword 0 of the line that each set of the banks in mask holds in way
+  task automatic lookup_ways(int way, logic [3:0] mask);
+    for (int c = 0; c < 32; c++)
+      for (int i = 0; i < 32; i++)
+        if (mask[i % 4])
+          lookup_queue.push_back(line_pc(region_line(way_regions[way_step[column_index(c, i)][way]][c], i), 0));
+  endtask
+
+  // A lookup of every line of the regions of a step, then eight more regions, so that
+  // their footprints are all in the footprint table
+  task automatic train_step(int step);
+    for (int c = 0; c < 32; c++)
+      train_whole_region(way_regions[step][c]);
+    push_out_training({29'h1ead_3000, 8'hf8});
+  endtask
+
+  // Lines of one step filled again while lookups hold two banks off their SRAMs every
+  // other cycle, so that each insert reads its set right after a lookup of another set and
+  // writes one free cycle later. The lines are present, so no line may be given up. All
+  // lines of a region share a partial tag, so the lookups go to the sets of column 31,
+  // which for the other columns hold no line with the partial tag being filled. Every line
+  // of the two banks is then looked up.
+  task automatic refill_under_lookups(int step, int first_bank);
+    logic [36:0] blocker;
+    int blocker_index;
+    longint start;
+    blocker = {29'(rng.next()), 8'hff};
+    for (int c = 0; c < 32; c++)
+      add_miss(region_line(way_regions[step][c], (c + 3 * step) % 32), 0);
+    blocker_index = 0;
+    start = edge_count;
+    while (miss_queue.size() > 0 || prefetch.busy() || l2_queue.size() > 0 || l2_credits != CREDITS) begin
+      while (lookup_queue.size() < 4) begin
+        lookup_queue.push_back(line_pc(region_line(blocker, 4 * (blocker_index / 2 % 8) + first_bank + blocker_index % 2), 0));
+        blocker_index++;
+      end
+      wait_edges(1);
+      if (edge_count - start > 20000) begin
+        fail("refill under lookups never finished");
+        break;
+      end
+    end
+    wait_lookups();
+    settle_inserts();
+    for (int w = 0; w < 4; w++)
+      lookup_ways(w, 4'b11 << first_bank);
+    wait_lookups();
+  endtask
+
+  // The regions of a step are trained while the lines of the step before go in; their
+  // lines are not in the banks yet, so these lookups touch nothing.
+  task automatic test_ways();
+    logic [11:0] tag;
+    bit clash;
+    int index;
+    int way;
+
+    for (int c = 0; c < 32; c++)
+      for (int s = 0; s < WAY_STEPS; s++)
+        do begin
+          way_regions[s][c] = {29'(rng.next()), 3'(s), 5'(c)};
+          tag = partial_tag(region_line(way_regions[s][c], 0));
+          clash = 0;
+          for (int q = 0; q < s; q++)
+            if (partial_tag(region_line(way_regions[q][c], 0)) == tag)
+              clash = 1;
+        end while (clash || !branches_everywhere(way_regions[s][c]));
+
+    lookup_mode = LOOKUP_OFF;
+    miss_auto = 0;
+    miss_occupancy_limit = 3;
+    ready_mode = READY_ALWAYS;
+    l2_latency_min = 1;
+    l2_latency_max = 12;
+
+    train_step(0);
+    wait_lookups();
+    wait_edges(30);
+    for (int s = 0; s < WAY_STEPS; s++) begin
+      for (int c = 0; c < 32; c++)
+        add_miss(region_line(way_regions[s][c], (c + 5 * s) % 32), 0);
+      if (s + 1 < WAY_STEPS)
+        train_step(s + 1);
+      settle_inserts();
+      require_settled($sformatf("after step %0d", s));
+      for (int c = 0; c < 32; c++)
+        for (int i = 0; i < 32; i++) begin
+          index = column_index(c, i);
+          way = btb.tag_way(index, partial_tag(region_line(way_regions[s][c], i)));
+          if (way != STEP_WAY[s])
+            fail($sformatf("bank %0d set %0d took step %0d in way %0d, the test expects way %0d",
+                           index / SETS, index % SETS, s, way, STEP_WAY[s]));
+          // The line given up is looked up once; it must miss
+          if (s >= 4)
+            lookup_queue.push_back(line_pc(region_line(way_regions[way_step[index][STEP_WAY[s]]][c], i), 0));
+          way_step[index][STEP_WAY[s]] = s;
+        end
+      wait_lookups();
+    end
+
+    refill_under_lookups(6, 0);
+    refill_under_lookups(5, 2);
+    ring_check_registers(9'h000, 6'h08, 0);
+  endtask
+
   // Main
 
   initial begin
@@ -3136,6 +3371,8 @@ module teruelo_btb_tb;
       "directed": test_directed();
       "loop": test_loop();
       "replacement": test_replacement();
+      "registers": test_registers();
+      "ways": test_ways();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
