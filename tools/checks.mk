@@ -19,6 +19,10 @@ sim_plusargs = -f $(1)
 # Netlist of a layout database: $(1) .odb, $(2) netlist
 write_netlist = ODB=$(1) NETLIST=$(2) $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/write_netlist.tcl
 
+# Flat timing of the top and its banks, one mode and corner a run, with its
+# inputs in the FLAT_* variables of the environment
+FLAT_STA = $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/flat_timing.tcl
+
 # Equivalence. The synthesis of tools/synth.tcl is run again with its inner
 # stages kept as hints; it writes the same netlist as the flow's.
 EQ_TOOL = eqcheck
