@@ -82,9 +82,7 @@
       "+test=ring",
       "+test=directed",
       "+test=loop",
-      "+test=replacement",
-      "+test=registers",
-      "+test=ways"
+      "+test=replacement"
     ]
   },
   "spec": "doc/interface.rst",

@@ -420,20 +420,18 @@ core_reset       core reset alone in mid-traffic, a lookup, miss and fill in the
 ring_reset       ring reset alone in mid-traffic, a ring access in the first cycle after it
 both_resets      both resets together, accesses on every port in the first cycle after them
 ring             frames to every node, accesses at and below the minimum spacing, overrun,
-                 collect, accesses during a core reset
+                 collect, accesses during a core reset; then every ring register written
+                 with complementary patterns and read back, the addresses one bit away
+                 from a defined one, and a read value collected at several distances
 directed         footprint and predecode cases: a trained region missed line by line, a
                  stray visit ORed into a stored footprint, every branch type, a 32-bit
                  instruction at halfword 31, a fifth branch in a line
 loop             one line looked up every cycle while fills arrive, prints
                  ``FIGURE fill_lines_per_kcycle``
-replacement      full sets refilled in orders that reach every pseudo-LRU choice, checked
-                 through lookups of the lines that must have been replaced
-registers        every ring register of every node written with complementary patterns and
-                 read back, the addresses one bit away from a defined one, and a read
-                 value collected at several distances from its read
-ways             every set of every bank filled in the order 0, 1, 2, 3, 0, 2, 1, 3, each
-                 victim checked by lookup, and refills of present lines while lookups hold
-                 the banks' SRAMs
+replacement      full sets refilled in orders that reach every pseudo-LRU choice; then, after a
+                 core reset, every set of every bank filled in the order 0, 1, 2, 3, 0, 2,
+                 1, 3 with each victim checked by lookup, and refills of present lines
+                 while lookups hold the banks' SRAMs
 ===============  ==============================================================================
 
 Our own scripts cover what the sign-off command does not:

@@ -3367,12 +3367,19 @@ module teruelo_btb_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        test_registers();
+      end
       "directed": test_directed();
       "loop": test_loop();
-      "replacement": test_replacement();
-      "registers": test_registers();
-      "ways": test_ways();
+      "replacement": begin
+        test_replacement();
+        core_reset(core_reset_cycles());
+        wait_core_ready();
+        wait_edges(70);
+        test_ways();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
