@@ -49,7 +49,7 @@ $(1)_sdc ?= $$(wildcard constraints/*_$(1)_*.sdc)
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) image-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
 
 $$($(1)_dir)/synth.stamp: FORCE
-	$$(call stamp,$$(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl tools/tools.mk flow/kit.tcl flow/$(1).tcl $$($(1)_sdc),$$(SYNTH) $$(THREADS))
+	$$(call stamp,$$(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl tools/tools.mk flow/kit.tcl flow/$(1).tcl $$($(1)_sdc),$$(SYNTH_STAMP))
 
 $$($(1)_dir)/synth.v: $$($(1)_dir)/synth.stamp
 	@mkdir -p $$($(1)_dir)/logs $$($(1)_dir)/reports
@@ -59,55 +59,55 @@ $$($(1)_dir)/synth.v: $$($(1)_dir)/synth.stamp
 	  || { tail -30 $$($(1)_dir)/logs/synth.log; exit 1; }
 
 $$($(1)_dir)/floorplan.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/synth.v flow/floorplan.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/synth.v flow/floorplan.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.stamp $$($(1)_dir)/synth.v
 	$$(call layout_stage,$(1),floorplan)
 
 $$($(1)_dir)/pdn.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/floorplan.odb flow/pdn.tcl flow/$(1).tcl $$(flow_common),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/floorplan.odb flow/pdn.tcl flow/$(1).tcl $$(flow_common),$$(PNR_STAMP))
 
 $$($(1)_dir)/pdn.odb: $$($(1)_dir)/pdn.stamp $$($(1)_dir)/floorplan.odb
 	$$(call layout_stage,$(1),pdn)
 
 $$($(1)_dir)/scan_swap.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/pdn.odb flow/scan_swap.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/pdn.odb flow/scan_swap.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/scan_swap.odb: $$($(1)_dir)/scan_swap.stamp $$($(1)_dir)/pdn.odb
 	$$(call layout_stage,$(1),scan_swap)
 
 $$($(1)_dir)/global_place.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/scan_swap.odb flow/global_place.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/scan_swap.odb flow/global_place.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/global_place.odb: $$($(1)_dir)/global_place.stamp $$($(1)_dir)/scan_swap.odb
 	$$(call layout_stage,$(1),global_place)
 
 $$($(1)_dir)/scan_stitch.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/global_place.odb flow/scan_stitch.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/global_place.odb flow/scan_stitch.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/scan_stitch.odb: $$($(1)_dir)/scan_stitch.stamp $$($(1)_dir)/global_place.odb
 	$$(call layout_stage,$(1),scan_stitch)
 
 $$($(1)_dir)/place.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/scan_stitch.odb flow/place.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/scan_stitch.odb flow/place.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/place.odb: $$($(1)_dir)/place.stamp $$($(1)_dir)/scan_stitch.odb
 	$$(call layout_stage,$(1),place)
 
 $$($(1)_dir)/cts.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.stamp $$($(1)_dir)/place.odb
 	$$(call layout_stage,$(1),cts)
 
 $$($(1)_dir)/route.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/cts.odb flow/route.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/cts.odb flow/route.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/cts.odb
 	$$(call layout_stage,$(1),route)
 
 $$($(1)_dir)/final.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/route.odb flow/final.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/route.odb flow/final.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 # The final stage writes the netlist and parasitics beside its .odb and .def.
 $$($(1)_dir)/final.odb: $$($(1)_dir)/final.stamp $$($(1)_dir)/route.odb
@@ -132,7 +132,7 @@ $$($(1)_dir)/check_floorplan.log: $$($(1)_dir)/place.odb scripts/check_floorplan
 	@mv $$@.new $$@
 
 $$($(1)_dir)/abstract.stamp: FORCE
-	$$(call stamp,$$($(1)_dir)/final.odb flow/abstract.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR))
+	$$(call stamp,$$($(1)_dir)/final.odb flow/abstract.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 # The abstract: LEF, and Liberty written in one session for each corner
 $$($(1)_dir)/abstract/$$($(1)_module).lef: $$($(1)_dir)/abstract.stamp $$($(1)_dir)/final.odb
@@ -170,7 +170,7 @@ FORCE:
 # The top's files are copied first, since its build folder may be rewritten
 # while a check runs.
 
-.PHONY: checks scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top eqcheck-bank eqcheck-top
+.PHONY: checks scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top eqcheck-bank eqcheck-top flat-timing ir-levels
 
 checks: scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top eqcheck-bank eqcheck-top
 
@@ -295,3 +295,71 @@ eqcheck-top: $(check_dir)/eq_top/synth/synth.v $(top_snapshot)
 	$(call eq_run,$(check_dir)/eq_top,teruelo_btb,$(call kit_cell_libs,LVT) $(call kit_macro_libs,$(top_srams)),\
 	  $(call kit_cell_libs,LVT) $(call kit_cell_libs,SLVT) $(call kit_macro_libs,$(top_srams)),teruelo_bank,$(call design_clocks,top),\
 	  $(EQ_TOP_NETLIST),$(call design_files,top))
+
+# Flat timing of the top with the banks' own netlists and parasitics, in
+# both modes at the slow and the fast corner. All four runs are made before
+# the target fails on any of them.
+FLAT_TOP_NETLIST ?= $(BUILD_ROOT)/top/final.v
+FLAT_TOP_SPEF ?= $(BUILD_ROOT)/top/final.spef
+FLAT_BANK_NETLIST ?= $(BUILD_ROOT)/bank/final.v
+FLAT_BANK_SPEF ?= $(BUILD_ROOT)/bank/final.spef
+FLAT_FUNC_SDC ?= constraints/teruelo_btb_func.sdc
+FLAT_SHIFT_SDC ?= constraints/teruelo_btb_shift.sdc
+
+flat_runs := func_slow func_fast shift_slow shift_fast
+
+flat-timing:
+	@failed=0; for run in $(flat_runs); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  sdc=$(FLAT_FUNC_SDC); [ $$mode = func ] || sdc=$(FLAT_SHIFT_SDC); \
+	  rm -rf $(check_dir)/flat/$$run && mkdir -p $(check_dir)/flat/$$run; \
+	  LEVEL=top BUILD_DIR=$(check_dir)/flat/$$run BANK_ABSTRACT_DIR=$(abspath $(BUILD_ROOT))/bank/abstract THREADS=$(CHECK_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+	    $(FLAT_STA) > $(check_dir)/flat/$$run/flat_timing.log 2>&1 || failed=1; \
+	  grep -E "^(FLAT|flat timing:)" $(check_dir)/flat/$$run/flat_timing.log; \
+	done; exit $$failed
+
+# Static IR drop of the top at each bank's pins plus the bank's own drop,
+# per rail, against the specification's share for both levels together
+IR_TOP_RUN ?= $(BUILD_ROOT)/signoff/top
+IR_BANK_RUN ?= $(BUILD_ROOT)/signoff/bank
+IR_TOP_DEF ?= $(BUILD_ROOT)/top/final.def
+IR_BANK_LEF ?= $(BUILD_ROOT)/bank/abstract/teruelo_bank.lef
+
+ir-levels:
+	python3 scripts/ir_levels.py --top-run $(IR_TOP_RUN) --bank-run $(IR_BANK_RUN) --def $(IR_TOP_DEF) --lef $(IR_BANK_LEF) \
+	  --limit-pct 3.0 --volts 0.7
+
+# C4 bump points of the top's power grid, written into its sign-off
+# configuration
+.PHONY: power-sources check-power-sources signoff
+
+power-sources: $(BUILD_ROOT)/top/pdn.odb
+	python3 scripts/power_sources.py --bumps $(BUILD_ROOT)/top/reports/bumps.txt --config signoff/top.toml
+
+check-power-sources: $(BUILD_ROOT)/top/pdn.odb
+	python3 scripts/power_sources.py --bumps $(BUILD_ROOT)/top/reports/bumps.txt --config signoff/top.toml --check
+
+# Sign-off of every level: both levels built to GDS, the sign-off command on
+# the bank and then on the top, and our own checks. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels
+
+signoff:
+	$(MAKE) bank top
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@failed=""; \
+	for level in bank top; do \
+	  echo "[signoff] $$level"; \
+	  $(PIN_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(BUILD_ROOT)/signoff/$$level.log 2>&1; \
+	  grep -E "^(FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(BUILD_ROOT)/signoff/$$level.log || failed="$$failed signoff-$$level"; \
+	done; \
+	for step in $(signoff_steps); do \
+	  echo "[signoff] $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"

@@ -38,6 +38,15 @@ repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 optimize_mirroring
+
+# The level's own clock balancing after repair, and hold repair on what it
+# moved
+if {[info exists post_repair_scripts]} {
+  foreach script $post_repair_scripts { source $script }
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
 check_placement
 
 estimate_parasitics -placement

@@ -15,12 +15,23 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
+# The level's own reports on the global route
+if {[info exists global_route_reports]} {
+  foreach script $global_route_reports { source $script }
+}
+
 # Repair on global routes
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+if {[info exists post_repair_scripts]} {
+  foreach script $post_repair_scripts { source $script }
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
 check_placement
 global_route -end_incremental
 

@@ -10,7 +10,7 @@ set sdc_shift constraints/teruelo_btb_shift.sdc
 # The bank's views come from its own build, one Liberty file a corner.
 # BANK_ABSTRACT_DIR may name a stand-in abstract while the bank is not built.
 set bank_cell teruelo_bank
-set bank_abstract_dir build/bank/abstract
+set bank_abstract_dir [file normalize [file dirname $::env(BUILD_DIR)]/bank/abstract]
 if {[info exists ::env(BANK_ABSTRACT_DIR)]} { set bank_abstract_dir $::env(BANK_ABSTRACT_DIR) }
 set bank_lef $bank_abstract_dir/teruelo_bank.lef
 set bank_libs [dict create \
@@ -94,20 +94,33 @@ set north_ports {ring_in_* ring_out_* ring_rst_n scan_*}
 
 # power grid
 # Each rail has C4 bumps on M9 every 50 um, over straps of its own, and the
-# two rails interleave at 25 um. M8 and M9 carry the mesh, and the M9 straps
-# reach the bank supply pins on M6 through stacked vias.
+# two rails interleave at 25 um. M7 and M8 straps spread the current between
+# the M9 straps and the M6 straps, over the banks as well. M5 stays at the
+# M6 pitch. A grid with M5 at half of it (and thinner, sparser M7 straps)
+# dropped less beside the staging SRAMs, but the routed top missed setup
+# by 18 ps and hold by 23 ps, against 8 ps and none with this one.
 set pdn_pin_layer M9
 set pdn_rail_width 0.018
 set pdn_m5_width 0.12
-set pdn_m5_spacing 0.072
 set pdn_m5_pitch 10.8
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 10.8
+set pdn_m7_width 0.544
+set pdn_m7_pitch 10.8
 set pdn_m8_width 1.6
-set pdn_m9_width 3.2
+set pdn_m8_pitch 10.8
+set pdn_m9_width 1.6
+set pdn_m9_group {-2.6 2.6}
 set bump_pitch 50.0
 set bump_offset 12.5
+# A bump pad is 16 um across, so each bump feeds its strap at points over
+# that length.
+set bump_pad 16.0
+
+set large_srams {fakeram_256x64 fakeram7_64x256}
+set small_srams {fakeram7_64x28}
+set sram_strap_pitch 2.16
 
 # routing
 set signal_layers M2-M7
@@ -137,3 +150,35 @@ set max_fanout 24
 set repair_slew_margin 10
 set repair_cap_margin 10
 set slvt_share_limit 0.28
+
+# clock tree
+# Both trees are built as in the bank. The banks' clock pins carry the
+# bank's own insertion delay in their timing views, which the tree builder
+# counts, so the top's registers come out level with the banks' registers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 55
+set clock_max_skew 30
+
+# timing repair after the tree
+set setup_margin 10
+set hold_margin 15
+
+# Port registers more than the target off the mean arrival move to another
+# leaf net within reach. The target leaves room under the limit of 5% of
+# the period for the arrivals on the routed wires.
+set post_repair_scripts [list $flow_dir/top_port_clocks.tcl]
+set port_skew_target 20.0
+set port_clock_reach 40.0
+set port_skew_limit 30.0
+
+# global and detailed routing
+set route_adjustment 0.25
+set global_route_reports [list $flow_dir/top_channel.tcl]
+
+# final
+set fill_masters [concat $fill_cells [lmap cell $fill_cells { string map {_75t_L _75t_SL} $cell }]]
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]

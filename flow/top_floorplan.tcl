@@ -54,11 +54,12 @@ set middle_y [expr {($south_y + $north_y) / 2}]
 dict set areas west_edge [list $m $south_y $middle_x $north_y]
 
 # Banks
-# The bank's signal pins stand on its own M3 and M5 tracks. A bank turned
-# about the y axis (MY, R180) can't have both layers on the top's tracks,
-# since no one shift meets both pitches and offsets. Each bank is moved by
-# less than a pitch to put the layer with more pins on track, and the other
-# layer's pins are then 6 nm off their tracks, within their own width.
+# The bank's signal pins stand on its own vertical tracks, which need not
+# match the top's once a bank is turned about the y axis (MY, R180). Each
+# bank is moved by less than a pitch to put its pins on the top's tracks.
+# Where a bank has pins on two vertical layers, only the layer with more
+# pins can be aligned, and the router finds no way into the pins of the
+# other.
 proc pins_by_layer {master} {
   set count [dict create]
   foreach mterm [$master getMTerms] {
@@ -164,6 +165,27 @@ place_column $staging [expr {$x1 - $sram_halo}] [expr {$y1 - $sram_halo}] $sram_
 # Taps, with rows cut round the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# The staging column ends a few rows above the core's south edge. Cells in that
+# strip hang on rails that no strap reaches, since the straps stop at the
+# halo, and they dropped the most of the top, so the strip is kept free.
+set lowest [lindex $staging end]
+set box [$lowest getBBox]
+set halo [expr {round($sram_halo * $dbu)}]
+set core_box [[block] getCoreArea]
+set strip_top [expr {[$box yMin] - $halo}]
+if {$strip_top - [$core_box yMin] < round(2 * $pdn_m5_pitch * $dbu)} {
+  set strip [list [expr {[$box xMin] - $halo}] [$core_box yMin] [expr {[$box xMax] + $halo}] $strip_top]
+  foreach inst [[block] getInsts] {
+    set cell_box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$cell_box xMax] > [lindex $strip 0] && [$cell_box xMin] < [lindex $strip 2] && [$cell_box yMin] < [lindex $strip 3]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbBlockage_create [block] {*}$strip
+  puts "Blocked the strip under [$lowest getName] up to [microns $strip_top] um"
+}
 
 # Pins
 # West: fetch lookup and miss. South: L2 ports and core_clk, which enters

@@ -83,4 +83,25 @@ global_placement -timing_driven -density $place_density
 foreach group [[block] getGroups] { odb::dbGroup_destroy $group }
 foreach region [[block] getRegions] { odb::dbRegion_destroy $region }
 
+# Repair buffers on the reset ports
+# buffer_ports leaves out an input port whose net already starts with a
+# repair buffer, and the next timed placement takes such buffers out again.
+# A reset port drives only its synchronizer, so nothing buffers it again,
+# which left ring_rst_n with no buffer at all. Its chain is removed here, so
+# that the port gets a buffer of its own.
+set repeaters {}
+foreach port_name $reset_ports {
+  set net [[[block] findBTerm $port_name] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend repeaters [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+puts "Repair buffers removed from the reset ports: [llength $repeaters]"
+if {[llength $repeaters]} { remove_buffers {*}$repeaters }
+
 save_stage global_place
