@@ -169,7 +169,7 @@ set hold_margin 15
 # leaf net within reach. The target leaves room under the limit of 5% of
 # the period for the arrivals on the routed wires.
 set post_repair_scripts [list $flow_dir/top_port_clocks.tcl]
-set port_skew_target 20.0
+set port_skew_target 25.0
 set port_clock_reach 40.0
 set port_skew_limit 30.0
 

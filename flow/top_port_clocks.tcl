@@ -19,6 +19,21 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The gate or port that a clock net comes from, through the tree's buffers.
+# A register only moves to a leaf of the same source, so that no register
+# changes its clock gate.
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$inst getName] }
+    set net [$input getNet]
+  }
+}
+
 # Port registers: those that a data input reaches or that drive an output
 set data_inputs {}
 foreach port [all_inputs] {
@@ -51,7 +66,7 @@ foreach pin $register_pins {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set driver_time [late_arrival $clock [get_pins [$driver getName]]]
   if {$driver_time eq ""} continue
-  dict set leaves $net [list $driver_time {*}[pin_location $driver] [llength [$net getITerms]]]
+  dict set leaves $net [list $driver_time {*}[pin_location $driver] [llength [$net getITerms]] [clock_source $net]]
 }
 
 set moved 0
@@ -69,8 +84,10 @@ foreach pin $register_pins {
 
   set best $net
   set best_error [expr {abs($time - $mean)}]
+  set source [lindex [dict get $leaves $net] 4]
   dict for {leaf entry} $leaves {
-    lassign $entry driver_time leaf_x leaf_y loads
+    lassign $entry driver_time leaf_x leaf_y loads leaf_source
+    if {$leaf_source ne $source} continue
     if {$loads > $max_fanout || abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
     set error [expr {abs($driver_time + $wire_delay - $mean)}]
     if {$error < $best_error - 5.0} {
