@@ -14,9 +14,18 @@ plan left both to the specification.
 The status column still reads planned. Since it was written, the testbench
 runs that cover DR-1 to DR-8 (directed, workload, loop, core_reset,
 both_resets, ring) all pass on the RTL, and the top's region density check
-(DR-9) passes after placement with the hub at 30%. DR-10 to DR-13 rest on the
-top's routing, sign-off timing and drop analysis, which are not yet part of
-the committed flow.
+(DR-9) passes after placement with the hub at 30%. The routed top and its
+full sign-off run (second top sign-off record) settle the rest as follows.
+DR-10 holds: the channel's M4 and M6 are 63.1% used at global route, and
+the route ends with no overflow and no violation. DR-11 was not checked
+again on the routed top. DR-12 is open: sign-off's port budgets pass at SS
+(+34.0 ps) and its port skew (35.7 ps) is within 5% of the period, but the
+L2 output registers still sit in the hub, flat timing misses the ``pf_*``
+budgets by up to 44.8 ps, and the plan's 30 ps bound is missed at 38.2 ps.
+Holding those registers near their pins cost a 731 ps miss on the tag
+decode. DR-13 is built: sign-off loads each bank with the 31.46 mW of its
+own passing run, and our ``ir-levels`` check fails when a bank was counted
+without power. The top's drop (4.1% a rail against 2%) is still open.
 
 .. list-table::
    :header-rows: 1
@@ -187,5 +196,6 @@ the committed flow.
      - The top's drop analysis loads each bank's M6 supply pins with that
        bank's full power, from the bank's own workload run, and fails if a
        bank has no power value.
-     - the top's drop analysis with the banks' loads (not built yet)
+     - the top's drop analysis with the banks' loads (sign-off ir, and
+       ``make ir-levels``)
      - planned

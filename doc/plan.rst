@@ -240,6 +240,30 @@ top's own content sits at about 15% density, mostly in the east region. The
 spare area takes decap and ECO spare cells. The first top-level global route
 confirms the channel width.
 
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen from the commit that states this outline. The first
+synthesis gave a bank of 23,650 cells, far below the planned 65,000, so the
+sizes above shrank. The floorplan script derives every size below from the
+bank's synthesized area at 62% starting utilization, and the first routes of
+both levels confirm it.
+
+================================  ====================  ==========================================
+item                              size                  from
+================================  ====================  ==========================================
+bank                              129.6 x 131.76 um     starting utilization 62.2% at placement
+vertical channel                  62.64 um              south arm with the staging SRAMs
+horizontal channel                58.32 um              M4 and M6 at 63.1% in the routed top
+bounding box of the L             486 x 324 um          3:2, the array sets its height
+notch (north-east)                162 x 129.6 um        one third of the width by two fifths of
+                                                        the height, from (324, 194.4) um
+area of the L                     136,469 um2           486 x 324 less the notch
+================================  ====================  ==========================================
+
+After freeze an RTL change needs a reason from a report, a review finding or
+a failing test, and is named in its commit.
+
 Banks
 ^^^^^
 
@@ -352,6 +376,14 @@ banks'. The top's drop analysis must therefore load each bank's M6 supply pins
 with that bank's full power, which is its 16 mW of SRAM plus the cell and
 clock power of the bank's own workload run. A bank with no power value fails
 the analysis, and is never counted as zero.
+
+The sign-off command loads each bank copy with the power of the bank's own
+passing run, 31.5 mW at TT on the workload (16 mW of it SRAM). Our own check
+``make ir-levels`` adds the top's drop at each bank's pins to the bank's
+own drop, per rail, against 3%, and fails when the top's run counted a bank
+with no power of its own. The grid that carries this load (M7 and M8 straps
+over the whole L, the banks included, and straps of their own over the
+64x28 SRAMs) is described in the second top layout record.
 
 
 Late kit update
@@ -466,13 +498,11 @@ checkout gives SIGNOFF PASS at both levels, for the base design and for its
 ECO, and our own scripts pass. Until then every miss stands in
 ``signoff/pending`` with its figure.
 
-Nothing has been synthesized, placed, simulated or signed off yet. Open at
-the time of writing:
+Both levels are built from RTL to GDS by ``make bank`` and ``make top``, and
+``make signoff`` runs the sign-off command on both levels and then our own
+checks. The bank signs off. The top's open items, each with its figure, are
+in ``signoff/pending`` and in the runs' records. Open at the time of writing:
 
-* the reference model and the testbench with its runs
-* the first synthesis, which remakes every size above
-* the bank's port budgets, which come from the top's first placement
-* the top's drop analysis with the banks' loads
-* the outline, which joins the specification's limits at RTL freeze
+* the top's static drop against its 2% share
+* the port registers' 30 ps bound at the top, which the flow misses at SS
 * the late kit update and its ECO at both levels
-* every figure in this plan that is marked as an estimate

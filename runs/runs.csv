@@ -5,3 +5,15 @@ top_placement_1,top,placement,-0.097,-14.983,0.011,0,,155719.1,runs/top_placemen
 top_placement_2,top,placement,0.022,0.000,0.012,0,,155719.1,runs/top_placement_2.rst
 bank_layout_1,bank,gds,0.000,0.000,0.014,0,0,10644.8,runs/bank_layout_1.rst
 bank_signoff_1,bank,signoff,0.000,0.000,0.014,0,0,10568.7,runs/bank_signoff_1.rst
+top_layout_1,top,global_route,0.000,0.000,0.010,1,,155719.1,runs/top_layout_1.rst
+bank_layout_2,bank,gds,0.000,0.000,0.011,0,0,10687.1,runs/top_layout_1.rst
+top_layout_2,top,gds,0.000,0.000,0.003,0,0,155719.1,runs/top_layout_1.rst
+top_signoff_1,top,signoff,0.000,0.000,-0.069,0,154,155719.1,runs/top_signoff_1.rst
+top_layout_3,top,gds,0.000,0.000,0.009,2,0,155719.1,runs/top_layout_1.rst
+top_signoff_2,top,signoff,0.000,0.000,0.008,2,1098,155719.1,runs/top_signoff_1.rst
+top_layout_4,top,route,-0.029,-0.161,0.009,1,2,155719.1,runs/top_layout_1.rst
+top_layout_5,top,gds,0.000,0.000,0.012,1,0,155719.1,runs/top_layout_1.rst
+top_signoff_3,top,signoff,0.000,0.000,0.011,1,0,155719.1,runs/top_signoff_1.rst
+bank_signoff_2,bank,signoff,0.000,0.000,0.011,0,0,15965.7,runs/bank_signoff_2.rst
+top_layout_6,top,gds,-0.002,-0.002,0.003,0,0,155719.1,runs/top_layout_2.rst
+top_signoff_4,top,signoff,0.000,0.000,0.003,0,0,155719.1,runs/top_signoff_2.rst

@@ -1,0 +1,31 @@
+name,figure,value
+bank,bench_fill_lines_per_kcycle,1000
+bank,bench_lookup_latency_cycles,7
+bank,cell_area_um2,4993.1
+bank,core_area_um2,15965.7
+bank,die_area_um2,17076.1
+bank,excepted_endpoints,824
+bank,exceptions,12
+bank,hold_slack_ns,0.011324
+bank,max_delays_ns,10.8695
+bank,period_ns,0.8695
+bank,power_mw,31.464
+bank,setup_slack_ns,0.070703
+bank,synth_cells,23646
+bank,timed_endpoints,25298
+bank,wire_length_um,251121
+top,bench_fill_lines_per_kcycle,1000
+top,bench_lookup_latency_cycles,7
+top,cell_area_um2,8607.36
+top,core_area_um2,155719
+top,die_area_um2,157464
+top,excepted_endpoints,1244
+top,exceptions,15
+top,hold_slack_ns,0.00295
+top,max_delays_ns,10.8695
+top,period_ns,0.8695
+top,power_mw,187.389
+top,setup_slack_ns,0.019632
+top,synth_cells,28753
+top,timed_endpoints,56612
+top,wire_length_um,856752

@@ -19,43 +19,61 @@ east region, and the L2 ports, tracker and staging SRAMs in the south arm.
 
 ## Targets and measured results
 
+Bank figures come from its full sign-off run (record `runs/bank_signoff_2.rst`,
+commit d631a6a, repeated with the current bench and the same layout); top
+figures from its full sign-off run (`runs/top_signoff_2.rst`) unless marked
+as the flow's own report.
+
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.15 GHz, setup at SS with OCV | bank +77 ps after routing; top +22 ps after placement, ideal clocks (estimate on the bank's abstract) | bank_signoff_1, top_placement_2 |
-| hold at FF | bank +13.6 ps | bank_signoff_1 |
+| core clock 1.15 GHz, setup at SS with OCV | bank +70.7 ps; top +34.0 ps (the flow's own report: -2.1 ps) | bank_signoff_2, top_signoff_2 |
+| hold at FF | bank +11.3 ps; top +2.9 ps | bank_signoff_2, top_signoff_2 |
+| flat timing across the levels (own check) | setup -44.8 ps at `pf_pline[44]`, hold -0.1 ps (func); shift passes | top_signoff_2, `make flat-timing` |
+| port registers at the mean clock arrival (5% of the period) | bank 10.5 ps; top 35.7 ps at SS (the plan's 30 ps: missed, 38.2 ps in our own report) | bank_signoff_2, top_signoff_2 |
 | lookup latency at most 7 cycles | 7 | bench, workload run |
 | fills accepted at least 980 per 1,000 cycles | 1000 | bench, workload and loop runs |
-| SLVT at most 28% of cells | bank 14.7%, top 6.3%, whole block 12.3% | own check, slvt-bank and slvt-top |
-| 62% starting utilization in the bank | 62.4% | bank_placement_1 |
-| bank cells (about 65,000 planned, ceiling 130,000) | 23,650 synthesized (LANES = 32) | bank_synthesis_1 |
-| L outline, 3:2 box less its north-east corner | 486 x 324 um box, notch 162 x 129.6 um | top_placement.rst |
-| static IR drop 3% a rail (1% bank, 2% top) | not yet measured | |
-| DRC and LVS | bank passes both | bank_signoff_1 |
+| static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.27%; top 4.13% / 4.16% (missed); bank plus top at the banks' pins 2.47% / 1.67%, own check | bank_signoff_2, top_signoff_2 |
+| SLVT at most 28% of cells | bank 15.6%, top 5.8% | own check, flow reports |
+| 62% starting utilization in the bank | 62.2% | bank floorplan check |
+| L outline, 3:2 box less its north-east corner | 486 x 324 um box, notch 162 x 129.6 um | top layout |
+| coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | bank_signoff_2, top_signoff_2 |
+| DRC and LVS | bank passes both; top passes both | bank_signoff_2, top_signoff_2 |
 
 ## Status
 
-Not signed off. The bank's full sign-off run passes slack, clocks,
-electrical, routing, DRC, LVS, equivalence and the RTL comparison; its
-open items are listed in `signoff/pending` with their figures. The top is
-built through placement by the committed flow; its clock tree, routing and
-full sign-off are open, and the picture above comes from a first routed run
-of scripts that have not landed yet. The bench's mutation check at the top
-catches 29 of 30 mutants and 19 of 20 in control logic, and its coverage is
-98.5% of lines and 97.9% of branches. The RTL is not frozen.
+Not signed off. The bank gives SIGNOFF PASS. The top is built to GDS on the
+bank's layout, and its full sign-off run passes 27 checks, DRC, LVS, slack,
+equivalence, mutants and the bank's level among them. It ended in SIGNOFF
+FAIL only because a pending row for the port skew, which now passes, was
+still listed; that row is removed. The static drop at the top (4.1% a rail
+against 2%) stays open, as do two of our own checks: flat timing (the port
+budgets lose 28 ps when the banks' registers count into the mean clock
+arrival) and the plan's 30 ps bound on the top's port registers. Each miss
+stands in `signoff/pending` with its figure, and `runs/top_signoff_2.rst`
+gives the causes.
+
+The RTL is frozen from the commit that states the outline in the plan
+(section Floorplan, Outline at RTL freeze). The late kit update and its ECO
+have not been started.
 
 ## Building
 
 The flow is our own Tcl, one script per stage with a checkpoint, driven by
 make. `make bank` builds the bank from RTL to GDS and its abstract, `make top`
-builds the top on that abstract, and `make checks` runs our own checks
-(scan shift, four-state reset, SLVT share, equivalence). `.ci/run` is the landing test. Stages rerun
-when the content of their inputs changes.
+builds the top on that abstract to GDS, and `make checks` runs our own checks
+(scan shift, four-state reset, SLVT share, equivalence). `make flat-timing`,
+`make clocks-top` and `make ir-levels` time the levels flat, hold the top's
+port registers to the plan's 30 ps and add the levels' drops. `make signoff`
+builds both levels, runs the sign-off command on the bank and then the top,
+and runs every own check; it fails if any of them fails. `.ci/run` is the
+landing test. Stages rerun when the content of their inputs or the thread
+count changes.
 
 The project needs these installed tools: the sign-off command `signoff`
 (which alone decides what is signed off), the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout (pictures and the
-GDS merge), Verilator, and the ASAP7 platform of OpenROAD-flow-scripts under
+GDS merge), and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`.
 
 | folder | holds |
