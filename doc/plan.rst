@@ -32,7 +32,30 @@ bank            ``teruelo_bank``   ``bank``        ``u_bank0`` to            4 `
 ==============  =================  ==============  ========================  ====================================================
 
 We plan about 65,000 cells in each bank and about 30,000 in the top's own
-logic, so about 290,000 cells in all (estimates).
+logic, so about 290,000 cells in all (estimates, from the specification's
+estimate of about 290,000 placed cells and 25 SRAMs).
+
+Corrected planned size of the bank. The full 32 predecode lanes synthesize to
+23,646 bank cells, because the predecode lanes are far smaller than the
+estimate assumed. ``LANES`` is already at the top of its accepted range, so
+nothing was added to reach the estimate and nothing was cut from the design.
+The bank's planned size in the sign-off limits is therefore 24,000 cells, with
+a ceiling of 48,000 (twice the synthesized count); sign-off bounds the
+synthesized cells of a level at 1.5 times its planned size.
+
+==========================  ================  ==================  ===============
+level                       synthesized       placed              SRAMs
+==========================  ================  ==================  ===============
+bank (each of four)         23,646            34,366              4
+top (own logic)             28,753            57,551              9
+whole block                 123,337           195,015             25
+specification's estimate    (none given)      about 290,000       25
+==========================  ================  ==================  ===============
+
+The counts are sign-off's (synthesized and placed cells) from the runs
+recorded in ``runs/bank_signoff_2.rst`` and ``runs/top_signoff_2.rst``. The
+whole block holds about two thirds of the estimated placed cells and exactly
+the 25 SRAMs.
 
 The sizing parameter is ``LANES``, the number of predecode lanes in a bank.
 The architects accept 8 to 32 and we use 32. It is a constant of the bank RTL

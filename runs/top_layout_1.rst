@@ -94,9 +94,13 @@ at FF, both loaded, with the bank's margins (10 ps setup, 15 ps hold). Hold
 repair stopped at its buffer limit after 8,590 buffers, nearly all of them
 on scan hops, with every end meeting hold by at least 2.6 ps. The repair on
 global routes added 6,278 buffers on 5,405 nets into or over the banks
-(RSZ-9972) and 6,079 more hold buffers. The top ends at 57,282 cells, 95% of
-the specification's ceiling of 60,000, and these buffers are the first place
-to look if the ceiling comes near.
+(RSZ-9972) and 6,079 more hold buffers. The top ends at 57,282 placed cells.
+
+Correction (later): an earlier version of this record called 60,000 a
+ceiling on placed cells. ``cells = 60000`` in the limits is the top's planned
+size, and sign-off bounds synthesized cells at 1.5 times it (90,000); placed
+cells have no such bound. The buffers are still the cost to cut (area, power
+and current in the south arm).
 
 Signals route on M2 to M7 and clocks on M4 to M7, with 25% of each layer held
 back in global routing. Detailed routing ran with 8 threads and closed in 16

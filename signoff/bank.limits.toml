@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# About 65,000 cells are planned; the ceiling is twice that.
-cells = 130000
+# About 24,000 cells at the full 32 predecode lanes; the ceiling is twice that.
+cells = 48000
 
 [limits]
 # The 3% static drop per rail is shared: 1% in a bank, 2% in the top.
@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.026]
 # SRAM power as the specification assumes it
 [power]
 macro_mw = { fakeram_256x128 = 4.0 }
+
+# Outline at RTL freeze: 129.6 x 131.76 um at 62% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 17100

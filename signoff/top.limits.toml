@@ -87,3 +87,9 @@ min = 980
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: the L's 486 x 324 um bounding box, less the
+# 162 x 129.6 um north-east notch, from banks at 62% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 157500

@@ -34,6 +34,7 @@ as the flow's own report.
 | fills accepted at least 980 per 1,000 cycles | 1000 | bench, workload and loop runs |
 | static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.27%; top 4.13% / 4.16% (missed); bank plus top at the banks' pins 2.47% / 1.67%, own check | bank_signoff_2, top_signoff_2 |
 | SLVT at most 28% of cells | bank 14.7%, top 5.9% of logic cells | own check, slvt-bank and slvt-top on the final layouts |
+| about 290,000 placed cells and 25 SRAMs (estimate) | whole block 123,337 synthesized and 195,015 placed cells (banks 4 x 23,646 / 34,366, top 28,753 / 57,551), 25 SRAMs; the bank's planned size is corrected to 24,000 cells (the 32 lanes synthesize smaller than estimated) | bank_signoff_2, top_signoff_2 |
 | 62% starting utilization in the bank | 62.2% | bank floorplan check |
 | L outline, 3:2 box less its north-east corner | 486 x 324 um box, notch 162 x 129.6 um | top layout |
 | coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | bank_signoff_2, top_signoff_2 |
