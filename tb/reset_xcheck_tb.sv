@@ -126,6 +126,178 @@ module reset_xcheck_tb;
     if (ring_clk) ring_edges <= ring_edges + 1;
   end
 
+  // State after reset
+  // Every valid bit and control register is read by name. Registers that hold
+  // data only are left out: SRAM words, line, PC, tag and address payloads,
+  // ring data, table regions and footprints, queue entries and the funnel's
+  // rank selects. So are registers that are loaded before every use and read
+  // only under a valid bit or state that reset clears: compare results held
+  // for a later stage (set_valid_2 and present_3 of a bank lookup, held_* of
+  // the insert engine, the footprint table's compare and write registers),
+  // the staging list heads, tails, stamps and links, the generator's pending
+  // lines and the ring node's frame_write.
+
+  int state_registers = 0;
+  int unknown_state[string];
+
+  function automatic void read_state(string path, logic unknown);
+    state_registers++;
+    if (unknown && !unknown_state.exists(path)) begin
+      unknown_state[path] = 1;
+      $display("reset: unknown %s", path);
+    end
+  endfunction
+
+  // One register, each bit of a valid vector, each bit of a table
+  `define READ_STATE(path) read_state(`"path`", $isunknown(path))
+  `define READ_STATE_BITS(path, width) \
+    for (int bit_index = 0; bit_index < (width); bit_index++) \
+      read_state($sformatf("%s[%0d]", `"path`", bit_index), $isunknown(path[bit_index]))
+  `define READ_STATE_TABLE(path, entries, width) \
+    for (int entry = 0; entry < (entries); entry++) \
+      for (int bit_index = 0; bit_index < (width); bit_index++) \
+        read_state($sformatf("%s[%0d][%0d]", `"path`", entry, bit_index), $isunknown(path[entry][bit_index]))
+
+  `define READ_RING_NODE_STATE(node) \
+    `READ_STATE(node.core_alive); \
+    `READ_STATE(node.u_sync_core_alive.meta); \
+    `READ_STATE(node.u_sync_core_alive.q); \
+    `READ_STATE(node.u_sync_request.meta); \
+    `READ_STATE(node.u_sync_request.q); \
+    `READ_STATE(node.u_sync_ack.meta); \
+    `READ_STATE(node.u_sync_ack.q); \
+    `READ_STATE(node.byte_count); \
+    `READ_STATE(node.state); \
+    `READ_STATE(node.request); \
+    `READ_STATE(node.ready); \
+    `READ_STATE(node.overrun); \
+    `READ_STATE(node.frame_return); \
+    `READ_STATE(node.ring_out_valid); \
+    `READ_STATE(node.ack)
+
+  `define READ_BANK_STATE(bank) \
+    `READ_STATE(bank.core_reset_n); \
+    `READ_STATE(bank.ring_reset_n); \
+    `READ_STATE_TABLE(bank.u_way_state.way_valid, 256, 4); \
+    `READ_STATE_TABLE(bank.u_way_state.plru, 256, 3); \
+    `READ_STATE(bank.u_lookup.valid_1); \
+    `READ_STATE(bank.u_lookup.last_line_valid); \
+    `READ_STATE(bank.u_lookup.valid_2); \
+    `READ_STATE(bank.u_lookup.read_2); \
+    `READ_STATE(bank.u_lookup.use_2); \
+    `READ_STATE(bank.u_lookup.valid_3); \
+    `READ_STATE(bank.u_lookup.use_3); \
+    `READ_STATE(bank.u_lookup.lookup_resp_valid); \
+    `READ_STATE(bank.u_lookup.lookup_resp_hit); \
+    `READ_STATE(bank.u_input_buffer.write_slot); \
+    `READ_STATE(bank.u_input_buffer.read_slot); \
+    `READ_STATE(bank.u_input_buffer.fill_count); \
+    `READ_STATE(bank.u_input_buffer.credits_owed); \
+    `READ_STATE(bank.u_input_buffer.insert_credit); \
+    `READ_STATE(bank.u_predecode.pass); \
+    `READ_STATE(bank.u_predecode.lanes_valid); \
+    `READ_STATE(bank.u_funnel.ranked); \
+    `READ_STATE(bank.u_funnel.entry_valid); \
+    `READ_STATE(bank.u_insert.phase); \
+    `READ_STATE(bank.u_registers.config_bits); \
+    `READ_STATE(bank.u_registers.lookups); \
+    `READ_STATE(bank.u_registers.hits); \
+    `READ_STATE(bank.u_registers.inserts); \
+    `READ_STATE(bank.u_registers.branches_dropped); \
+    `READ_STATE(bank.u_registers.repeats); \
+    `READ_RING_NODE_STATE(bank.u_ring_node)
+
+  task automatic read_reset_state();
+    state_registers = 0;
+
+    // reset distribution
+    `READ_STATE(dut.u_reset.u_core_sync.meta);
+    `READ_STATE(dut.u_reset.u_core_sync.q);
+    `READ_STATE(dut.u_reset.u_ring_sync.meta);
+    `READ_STATE(dut.u_reset.u_ring_sync.q);
+    `READ_STATE(dut.u_reset.core_stage);
+    `READ_STATE(dut.u_reset.ring_stage);
+    `READ_STATE(dut.u_reset.bank_core_rst_n);
+    `READ_STATE(dut.u_reset.bank_ring_rst_n);
+    `READ_STATE(dut.u_reset.top_core_rst_n);
+    `READ_STATE(dut.u_reset.top_ring_rst_n);
+
+    // lookup and miss streams
+    `READ_STATE(dut.u_lookup.request_valid);
+    `READ_STATE(dut.u_lookup.return_valid);
+    `READ_STATE(dut.u_lookup.lookup_resp_valid);
+    `READ_STATE(dut.u_lookup.lookup_resp_hit);
+    `READ_STATE(dut.u_stream.miss_port_valid);
+    `READ_STATE(dut.u_stream.miss_middle_valid);
+    `READ_STATE(dut.u_stream.miss_in_valid);
+    `READ_STATE(dut.u_stream.line_middle_valid);
+    `READ_STATE(dut.u_stream.lookup_line_valid);
+
+    // prefetcher
+    `READ_STATE(dut.u_prefetch.miss_counted);
+    `READ_STATE(dut.u_prefetch.miss_dropped);
+    `READ_STATE(dut.u_prefetch.training_dropped);
+    `READ_STATE_BITS(dut.u_prefetch.u_accumulation.entry_valid, 8);
+    `READ_STATE(dut.u_prefetch.u_accumulation.next_entry);
+    `READ_STATE_TABLE(dut.u_prefetch.u_footprint_table.valid_q, 256, 4);
+    `READ_STATE_TABLE(dut.u_prefetch.u_footprint_table.plru_q, 256, 3);
+    `READ_STATE(dut.u_prefetch.u_footprint_table.phase);
+    `READ_STATE(dut.u_prefetch.u_footprint_table.u_write_queue.write_pointer);
+    `READ_STATE(dut.u_prefetch.u_footprint_table.u_write_queue.read_pointer);
+    `READ_STATE(dut.u_prefetch.u_footprint_table.u_write_queue.count);
+    `READ_STATE(dut.u_prefetch.u_miss_queue.write_pointer);
+    `READ_STATE(dut.u_prefetch.u_miss_queue.read_pointer);
+    `READ_STATE(dut.u_prefetch.u_miss_queue.count);
+    `READ_STATE_BITS(dut.u_prefetch.u_recent_table.entry_valid, 8);
+    `READ_STATE(dut.u_prefetch.u_recent_table.next_entry);
+    `READ_STATE(dut.u_prefetch.u_generator.state);
+    `READ_STATE(dut.u_prefetch.u_generator.candidate_q);
+    `READ_STATE(dut.u_prefetch.u_generator.first);
+
+    // tags, credits and fills
+    `READ_STATE_BITS(dut.u_tags.outstanding, 64);
+    `READ_STATE(dut.u_tags.held);
+    `READ_STATE(dut.u_tags.pf_valid);
+    `READ_STATE(dut.u_tags.loaded);
+    `READ_STATE(dut.u_credits.owed);
+    `READ_STATE(dut.u_credits.held);
+    `READ_STATE(dut.u_credits.granted);
+    `READ_STATE(dut.u_credits.fill_credit);
+    `READ_STATE(dut.u_fill.port_valid);
+    `READ_STATE(dut.u_fill.line_valid);
+    `READ_STATE(dut.u_fill.dropped);
+    `READ_STATE(dut.u_fill.stray);
+
+    // staging and dispatch
+    `READ_STATE_BITS(dut.u_staging.free_entries, 64);
+    `READ_STATE_BITS(dut.u_staging.listed, 4);
+    `READ_STATE(dut.u_staging.write_stamp);
+    `READ_STATE(dut.u_staging.popped);
+    `READ_STATE(dut.u_dispatch0.free_slots);
+    `READ_STATE(dut.u_dispatch0.insert_valid);
+    `READ_STATE(dut.u_dispatch1.free_slots);
+    `READ_STATE(dut.u_dispatch1.insert_valid);
+    `READ_STATE(dut.u_dispatch2.free_slots);
+    `READ_STATE(dut.u_dispatch2.insert_valid);
+    `READ_STATE(dut.u_dispatch3.free_slots);
+    `READ_STATE(dut.u_dispatch3.insert_valid);
+
+    // registers and ring
+    `READ_STATE(dut.u_registers.event_pulse);
+    for (int i = 0; i < 8; i++)
+      read_state($sformatf("dut.u_registers.counter[%0d]", i), $isunknown(dut.u_registers.counter[i]));
+    `READ_STATE(dut.u_registers.prefetch_enable);
+    `READ_STATE(dut.u_registers.training_enable);
+    `READ_RING_NODE_STATE(dut.u_ring_node);
+    `READ_STATE(dut.u_ring_output.ring_out_valid);
+
+    // banks
+    `READ_BANK_STATE(dut.u_bank0);
+    `READ_BANK_STATE(dut.u_bank1);
+    `READ_BANK_STATE(dut.u_bank2);
+    `READ_BANK_STATE(dut.u_bank3);
+  endtask
+
   // L2 side: credits held and the first request taken
 
   int credits = 0;
@@ -169,6 +341,7 @@ module reset_xcheck_tb;
     wait (first_high_edge >= 0);
     lookup_edge = first_high_edge + 4;
     while (core_edges < lookup_edge) @(negedge core_clk);
+    read_reset_state();
     lookup_valid = 1'b1;
     lookup_pc = 48'h0000_4a5c_3b40;
     miss_valid = 1'b1;
@@ -196,6 +369,7 @@ module reset_xcheck_tb;
     end
 
     repeat (IdleCycles) @(negedge core_clk);
+    read_reset_state();
 
     // Verdict
     $display("reset: released after %0.3f ns (core) and %0.3f ns (ring), E0 at core edge %0d",
@@ -203,13 +377,14 @@ module reset_xcheck_tb;
     $display("reset: lookup at edge %0d answered at edge %0d, hit %b; %0d requests, %0d credits held, fill at edge %0d",
              lookup_edge, response_edge, response_hit, requests, credits, fill_edge);
     $display("reset: %0d output checks, %0d unknown", checks, x_errors);
+    $display("reset: %0d state registers read, %0d unknown", state_registers, unknown_state.num());
     if (response_edge != lookup_edge + 7) $error("reset: the lookup at edge %0d was answered at edge %0d", lookup_edge, response_edge);
     if (responses != 1) $error("reset: %0d lookup responses, expected 1", responses);
     if (response_hit !== 1'b0) $error("reset: the first lookup after reset gave hit %b", response_hit);
     if (requests == 0) $error("reset: the miss made no prefetch request");
     if (fill_edge < 0) $error("reset: no fill could be sent");
-    if (x_errors == 0 && response_edge == lookup_edge + 7 && responses == 1 && response_hit === 1'b0
-        && requests > 0 && fill_edge >= 0)
+    if (x_errors == 0 && unknown_state.num() == 0 && response_edge == lookup_edge + 7 && responses == 1
+        && response_hit === 1'b0 && requests > 0 && fill_edge >= 0)
       $display("RESET XCHECK PASS");
     else
       $fatal(1, "RESET XCHECK FAIL");
