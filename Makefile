@@ -162,6 +162,9 @@ endef
 $(eval $(call level_rules,bank))
 
 -include flow/top.mk
+-include flow/kit_update.mk
+-include flow/eco.mk
+-include flow/gaps.mk
 
 FORCE:
 
@@ -345,7 +348,7 @@ check-power-sources: $(BUILD_ROOT)/top/pdn.odb
 # the bank and then on the top, and our own checks. Every step runs, and the
 # target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
-signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels
+signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels check-gaps-top
 
 signoff:
 	$(MAKE) bank top
