@@ -334,6 +334,25 @@ ir-levels:
 	python3 scripts/ir_levels.py --top-run $(IR_TOP_RUN) --bank-run $(IR_BANK_RUN) --def $(IR_TOP_DEF) --lef $(IR_BANK_LEF) \
 	  --limit-pct 3.0 --volts 0.7
 
+# Quick static drop of the top's layout, with the cells' power from the
+# last sign-off workload run and the SRAMs and banks as sign-off loads them.
+# It serves to compare grids; sign-off's drop decides.
+QIR_ODB ?= $(BUILD_ROOT)/top/final.odb
+QIR_POWER ?= $(BUILD_ROOT)/signoff/top/power/instances.tsv
+QIR_BUMPS ?= $(BUILD_ROOT)/top/reports/bumps.txt
+QIR_GRID ?=
+qir_dir := $(BUILD_ROOT)/quick_ir
+
+.PHONY: quick-ir
+quick-ir:
+	@rm -rf $(qir_dir) && mkdir -p $(qir_dir)
+	loads="$$(python3 scripts/quick_ir_report.py --loads --bank-run $(BUILD_ROOT)/signoff/bank)" || exit 1; \
+	LEVEL=top BUILD_DIR=$(qir_dir) BANK_ABSTRACT_DIR=$(abspath $(BUILD_ROOT))/bank/abstract THREADS=$(THREADS) \
+	  QIR_ODB=$(QIR_ODB) QIR_OUT=$(qir_dir) QIR_POWER=$(QIR_POWER) QIR_BUMPS=$(QIR_BUMPS) QIR_GRID=$(QIR_GRID) QIR_MACRO_MW="$$loads" \
+	  $(PNR) scripts/quick_ir.tcl > $(qir_dir)/quick_ir.log 2>&1 || { tail -20 $(qir_dir)/quick_ir.log; exit 1; }
+	@grep "^quick ir" $(qir_dir)/quick_ir.log
+	python3 scripts/quick_ir_report.py --out $(qir_dir)
+
 # C4 bump points of the top's power grid, written into its sign-off
 # configuration
 .PHONY: power-sources check-power-sources signoff

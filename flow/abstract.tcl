@@ -39,3 +39,17 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${top_module}_$view -cell_name $top_module $out_dir/${top_module}_$view.lib
+
+# Mean clock arrival of the registers behind each clock port, for the top's
+# tree, which brings the banks' registers level with its own
+set out [open $out_dir/${top_module}_${view}_clocks.txt w]
+foreach clock [all_clocks] {
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { lappend times $arrival }
+  }
+  puts $out [format "%s %.2f %d" [get_name $clock] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+close $out

@@ -4,7 +4,8 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage route {slow fast}
+# A level may end its routing with a stage of its own.
+open_stage [expr {[info exists final_start] ? $final_start : "route"}] {slow fast}
 set_propagated_clock [all_clocks]
 
 filler_placement $fill_masters

@@ -2,20 +2,25 @@
 # shares the scan, placement, clock tree, routing and final stages with the
 # bank.
 
-.PHONY: top synth-top floorplan-top pdn-top scan-top place-top regions-top cts-top route-top final-top gds-top image-top clocks-top clean-top
+.PHONY: top synth-top floorplan-top pdn-top scan-top place-top regions-top cts-top route-top finish-top final-top gds-top image-top clocks-top clean-top
 
 top_dir := $(BUILD_ROOT)/top
 
 # The bank's abstract from its final database. Every stage that reads the
 # bank's views stamps them, and make builds them first.
 bank_views := $(BUILD_ROOT)/bank/abstract/teruelo_bank.lef \
-  $(foreach corner,SS TT FF,$(BUILD_ROOT)/bank/abstract/teruelo_bank_$(corner).lib)
+  $(foreach corner,SS TT FF,$(BUILD_ROOT)/bank/abstract/teruelo_bank_$(corner).lib) \
+  $(BUILD_ROOT)/bank/abstract/teruelo_bank_SS_clocks.txt
 bank_gds := $(BUILD_ROOT)/bank/final.gds
 
 top_sdc := constraints/teruelo_btb_func.sdc constraints/teruelo_btb_shift.sdc
-top_settings := flow/top.tcl flow/top_port_clocks.tcl $(flow_common) $(bank_views)
+top_settings := flow/top.tcl flow/top_grid.tcl flow/top_bumps.tcl flow/top_bank_clocks.tcl flow/top_port_buffers.tcl flow/top_port_clocks.tcl $(flow_common) $(bank_views)
 
 top: place-top regions-top gds-top
+
+# The abstract's Liberty session writes the bank's clock means beside it.
+$(BUILD_ROOT)/bank/abstract/teruelo_bank_%_clocks.txt: $(BUILD_ROOT)/bank/abstract/teruelo_bank_%.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 $(top_dir)/synth.stamp: FORCE $(bank_views)
 	$(call stamp,$(call design_files,top) $(DESIGNS)/top.json tools/synth.tcl tools/tools.mk $(top_settings) $(top_sdc),$(SYNTH_STAMP))
@@ -79,10 +84,16 @@ $(top_dir)/route.stamp: FORCE
 $(top_dir)/route.odb: $(top_dir)/route.stamp $(top_dir)/cts.odb
 	$(call layout_stage,top,route)
 
-$(top_dir)/final.stamp: FORCE
-	$(call stamp,$(top_dir)/route.odb flow/final.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
+$(top_dir)/finish.stamp: FORCE
+	$(call stamp,$(top_dir)/route.odb flow/top_finish.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
-$(top_dir)/final.odb: $(top_dir)/final.stamp $(top_dir)/route.odb
+$(top_dir)/finish.odb: $(top_dir)/finish.stamp $(top_dir)/route.odb
+	$(call layout_stage,top,top_finish)
+
+$(top_dir)/final.stamp: FORCE
+	$(call stamp,$(top_dir)/finish.odb flow/final.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
+
+$(top_dir)/final.odb: $(top_dir)/final.stamp $(top_dir)/finish.odb
 	$(call layout_stage,top,final)
 
 # The top's cells are streamed as for the bank, which leaves the banks empty.
@@ -113,6 +124,7 @@ place-top: $(top_dir)/place.odb
 regions-top: $(top_dir)/reports/regions.txt
 cts-top: $(top_dir)/cts.odb
 route-top: $(top_dir)/route.odb
+finish-top: $(top_dir)/finish.odb
 final-top: $(top_dir)/final.odb
 gds-top: $(top_dir)/final.gds
 image-top: $(top_dir)/final.png

@@ -80,6 +80,10 @@ set region_members {
   dispatch2 {front_u_bank2}   {^u_dispatch2[./]}
   dispatch3 {front_u_bank3}   {^u_dispatch3[./]}
 }
+# The fill data and bitmap registers (the low 544 bits of the fill port)
+# stand in a band along the south edge of the south arm.
+set fill_band_bits 544
+set fill_band_height 10.8
 set region_passes 6
 set region_net_limit 16
 set hub_max_density 60
@@ -93,34 +97,48 @@ set south_ports {fill_* pf_* core_rst_n}
 set north_ports {ring_in_* ring_out_* ring_rst_n scan_*}
 
 # power grid
-# Each rail has C4 bumps on M9 every 50 um, over straps of its own, and the
-# two rails interleave at 25 um. M7 and M8 straps spread the current between
-# the M9 straps and the M6 straps, over the banks as well. M5 stays at the
-# M6 pitch. A grid with M5 at half of it (and thinner, sparser M7 straps)
-# dropped less beside the staging SRAMs, but the routed top missed setup
-# by 18 ps and hold by 23 ps, against 8 ps and none with this one.
+# Each rail has C4 bumps on M9 every 50 um, over a group of four straps of
+# its own under the 16 um pad, and the two rails interleave at 25 um. M8
+# straps every 5.4 um and M7 straps every 10.8 um spread the current from
+# the M9 straps to the M6 straps, over the banks as well. Signals stop at
+# M7, so M8 and M9 are the grid's alone. Where rows end at a bank or an
+# SRAM, a pair of M5 straps stands at the row ends.
 set pdn_pin_layer M9
 set pdn_rail_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_pitch 10.8
+set pdn_m5_row_end_spacing 0.36
+set pdn_m5_row_end_gap 0.3
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 10.8
 set pdn_m7_width 0.544
 set pdn_m7_pitch 10.8
-set pdn_m8_width 1.6
-set pdn_m8_pitch 10.8
+# M8 straps of 1.7 um keep the 1 um spacing that long wide wires need.
+set pdn_m8_width 1.7
+set pdn_m8_pitch 5.4
 set pdn_m9_width 1.6
-set pdn_m9_group {-2.6 2.6}
+# The grid generator drops straps of a group that stand closer than about
+# 2 um, so four straps fill the pad.
+set pdn_m9_group {-6.4 -2.6 2.6 6.4}
 set bump_pitch 50.0
 set bump_offset 12.5
-# A bump pad is 16 um across, so each bump feeds its strap at points over
+# A bump pad is 16 um across, so each bump feeds its straps at points over
 # that length.
 set bump_pad 16.0
+# The rows stand 2.6 um south of the groups' diagonal, which puts the first
+# VSS row 10 um from the south edge of the core.
+set bump_row_shift -2.6
 
-set large_srams {fakeram_256x64 fakeram7_64x256}
-set small_srams {fakeram7_64x28}
-set sram_strap_pitch 2.16
+# SRAM supply
+# Each 256x64 and 64x28 SRAM draws 6 to 9 mA through M4 bars under a
+# single core M5 strap, so these get M5 and M6 straps of their own every
+# 1.08 um. The 64x256 SRAMs are wide enough for the core straps.
+set strapped_srams {fakeram_256x64 fakeram7_64x28}
+set plain_srams {fakeram7_64x256}
+set sram_strap_pitch 1.08
+set sram_m5_width 0.312
+set sram_m6_width 0.416
 
 # routing
 set signal_layers M2-M7
@@ -165,10 +183,15 @@ set clock_max_skew 30
 set setup_margin 10
 set hold_margin 15
 
+# Bank clock pins get clock buffers, at most four, until the banks'
+# registers are level with the top's.
+set bank_clock_buffer BUFx4_ASAP7_75t_L
+set bank_clock_buffers_max 4
+
 # Port registers more than the target off the mean arrival move to another
 # leaf net within reach. The target leaves room under the limit of 5% of
 # the period for the arrivals on the routed wires.
-set post_repair_scripts [list $flow_dir/top_port_clocks.tcl]
+set post_repair_scripts [list $flow_dir/top_bank_clocks.tcl $flow_dir/top_port_buffers.tcl $flow_dir/top_port_clocks.tcl]
 set port_skew_target 25.0
 set port_clock_reach 40.0
 set port_skew_limit 30.0
@@ -176,6 +199,12 @@ set port_skew_limit 30.0
 # global and detailed routing
 set route_adjustment 0.25
 set global_route_reports [list $flow_dir/top_channel.tcl]
+
+# finish
+# The ends that still miss hold on the routed wires are aimed this far past
+# it, and the final stage starts from the finished layout.
+set finish_hold_beyond 3.0
+set final_start finish
 
 # final
 set fill_masters [concat $fill_cells [lmap cell $fill_cells { string map {_75t_L _75t_SL} $cell }]]

@@ -83,6 +83,34 @@ global_placement -timing_driven -density $place_density
 foreach group [[block] getGroups] { odb::dbGroup_destroy $group }
 foreach region [[block] getRegions] { odb::dbRegion_destroy $region }
 
+# Fill port band
+# The fill data and bitmap port registers stay in a band along the south
+# edge, beside their pins, through the timed placement and to the end. Left
+# free, the placer drew them 175 um into the hub after their loads, and the
+# input paths, which also carry hold buffers, missed setup by up to 64 ps.
+# The fill tag bits stay free, since their register feeds the tag decode.
+lassign [dict get $floorplan_areas south_arm] band_x0 band_y0 band_x1 band_y1
+set band_y1 [expr {$band_y0 + $fill_band_height}]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $staging_srams} continue
+  set box [$inst getBBox]
+  if {[$box yMin] / double($dbu) - $sram_halo < $band_y1} {
+    set band_x1 [expr {min($band_x1, [$box xMin] / double($dbu) - $sram_halo)}]
+  }
+}
+set band_region [odb::dbRegion_create [block] fill_port_band]
+$band_region setRegionType INCLUSIVE
+odb::dbBox_create $band_region {*}[lmap value [list $band_x0 $band_y0 $band_x1 $band_y1] { expr {round($value * $dbu)} }]
+set band_group [odb::dbGroup_create $band_region fill_port_band]
+set band_count 0
+foreach inst [[block] getInsts] {
+  if {![regexp {^u_fill\.u_port\.q\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} continue
+  if {$bit >= $fill_band_bits} continue
+  $band_group addInst $inst
+  incr band_count
+}
+puts [format "Fill port band: %d registers in %.2f %.2f %.2f %.2f" $band_count $band_x0 $band_y0 $band_x1 $band_y1]
+
 # Repair buffers on the reset ports
 # buffer_ports leaves out an input port whose net already starts with a
 # repair buffer, and the next timed placement takes such buffers out again.

@@ -1,0 +1,68 @@
+# Last hold misses on the routed wires
+# Repair on global routes keeps a margin, yet a few input paths of the ring
+# lost up to 17 ps more once routed. Only the ends that miss hold get a
+# buffer, the other cells stay locked, and only the nets of the new buffers
+# are routed again.
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+open_stage route {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $build_dir/route.spef
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/report_timing.tcl
+report_stage finish_start
+
+# Cells before the repair
+set placed_before [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_before [$inst getName] 1
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 0 -hold_missed_only -hold_beyond $finish_hold_beyond \
+  -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+detailed_placement
+
+# New cells and their nets
+set new_cells {}
+set touched_nets [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed_before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {[dict exists $placed_before [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  lappend new_cells [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
+  }
+}
+puts "Finish: [llength $new_cells] hold buffers, [dict size $touched_nets] nets routed again"
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+detailed_route -output_drc $build_dir/reports/finish_drc.rpt -verbose 1
+set drc_file [open $build_dir/reports/finish_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/finish.spef
+read_spef $build_dir/finish.spef
+report_stage finish
+set summary [open $build_dir/reports/finish_summary.txt a]
+puts $summary "hold_buffers [llength $new_cells]"
+puts $summary "router_violations $drc_count"
+close $summary
+
+save_stage finish
+if {$drc_count > 0} { error "$drc_count router violations left" }
