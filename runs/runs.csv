@@ -17,3 +17,5 @@ top_signoff_3,top,signoff,0.000,0.000,0.011,1,0,155719.1,runs/top_signoff_1.rst
 bank_signoff_2,bank,signoff,0.000,0.000,0.011,0,0,15965.7,runs/bank_signoff_2.rst
 top_layout_6,top,gds,-0.002,-0.002,0.003,0,0,155719.1,runs/top_layout_2.rst
 top_signoff_4,top,signoff,0.000,0.000,0.003,0,0,155719.1,runs/top_signoff_2.rst
+top_layout_7,top,gds,0.000,0.000,0.001,0,0,155719.1,runs/top_layout_3.rst
+top_signoff_5,top,signoff,0.000,0.000,0.001,0,0,155719.1,runs/top_layout_3.rst

@@ -16,16 +16,16 @@ bank,timed_endpoints,25298
 bank,wire_length_um,251121
 top,bench_fill_lines_per_kcycle,1000
 top,bench_lookup_latency_cycles,7
-top,cell_area_um2,8607.36
+top,cell_area_um2,8591.92
 top,core_area_um2,155719
 top,die_area_um2,157464
 top,excepted_endpoints,1244
 top,exceptions,15
-top,hold_slack_ns,0.00295
+top,hold_slack_ns,0.000599
 top,max_delays_ns,10.8695
 top,period_ns,0.8695
-top,power_mw,187.389
-top,setup_slack_ns,0.019632
+top,power_mw,187.81
+top,setup_slack_ns,0.010326
 top,synth_cells,28753
 top,timed_endpoints,56612
-top,wire_length_um,856752
+top,wire_length_um,913283
