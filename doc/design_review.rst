@@ -11,21 +11,11 @@ was eased. A second reading of the fixed plan added DR-13.
 The SLVT share and the list of banned cells were not reviewed, because the
 plan left both to the specification.
 
-The status column still reads planned. Since it was written, the testbench
-runs that cover DR-1 to DR-8 (directed, workload, loop, core_reset,
-both_resets, ring) all pass on the RTL, and the top's region density check
-(DR-9) passes after placement with the hub at 30%. The routed top and its
-full sign-off run (second top sign-off record) settle the rest as follows.
-DR-10 holds: the channel's M4 and M6 are 63.1% used at global route, and
-the route ends with no overflow and no violation. DR-11 was not checked
-again on the routed top. DR-12 is open: sign-off's port budgets pass at SS
-(+34.0 ps) and its port skew (35.7 ps) is within 5% of the period, but the
-L2 output registers still sit in the hub, flat timing misses the ``pf_*``
-budgets by up to 44.8 ps, and the plan's 30 ps bound is missed at 38.2 ps.
-Holding those registers near their pins cost a 731 ps miss on the tag
-decode. DR-13 is built: sign-off loads each bank with the 31.46 mW of its
-own passing run, and our ``ir-levels`` check fails when a bank was counted
-without power. The top's drop (4.1% a rail against 2%) is still open.
+The status column gives each row's state after the third top sign-off
+(SIGNOFF PASS, recorded with its closure runs in the third top layout
+record) and names the run or check it rests on. DR-11 is the one open row:
+every arm holds logic, but the routed top still has squares without logic
+far over 12 um in the north arm and the horizontal channel.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +41,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
      - directed run (misses to lines 0 to 7 of a trained region give exactly
        8 requests), assertion in every run that a footprint is issued once a
        visit
-     - planned
+     - holds: directed run passes in the bench of the third top sign-off
    * - DR-2
      - keeping fills in order per bank held staging at half rate
      - Three banks each have one staged line, so every new fill for them is
@@ -64,7 +54,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
      - staging run (staging empties and ``fill_lines_per_kcycle`` reaches the
        goal), assertion in every run that no fill is staged while its bank has
        a free slot
-     - planned
+     - holds: staging run and its assertion pass in the bench of the third top sign-off
    * - DR-3
      - the bank's insert rate was overstated
      - Every insert needs a tag read and a write on single-port SRAMs that
@@ -78,7 +68,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        cycle for the block needs ``LANES`` of 16 or more.
      - workload run at ``LANES`` = 32 with random L2 latency, loop run, both
        printing ``fill_lines_per_kcycle``
-     - planned
+     - holds: workload and loop runs give 1000 fills per 1,000 cycles (third top sign-off)
    * - DR-4
      - the newest footprint replaced the stored one
      - A region trained on lines 0 to 11 is touched once on a wrong path at
@@ -89,7 +79,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        The write already reads the set, so this costs no extra access.
      - directed run (train lines 0 to 11, stray lookup at line 20, force the
        eviction, miss at line 0, expect lines 0 to 11 and 20)
-     - planned
+     - holds: directed run passes in the bench of the third top sign-off
    * - DR-5
      - L2 credits and tags did not survive a core reset
      - The L2 holds 40 credits and tags 0 to 39 across a core reset of the
@@ -102,7 +92,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        and counts a fill that has no credit or a stray tag.
      - core_reset run (reset in mid-traffic, L2 model leaving reset as late as
        allowed), tags run (stray-tag fill, fill without a credit)
-     - planned
+     - holds: core_reset and tags runs pass in the bench of the third top sign-off
    * - DR-6
      - the synchronous reset never reached clock-gated groups
      - Valid and PLRU bits load only on an insert, so their clock gate is
@@ -114,7 +104,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
      - four-state reset simulation from all unknown, core_reset run (train,
        core reset alone, a lookup in the first cycle after reset expects a
        miss)
-     - planned
+     - holds: four-state reset run reads every valid bit (9,358 registers, 0 unknown) and core_reset run passes
    * - DR-7
      - a ring node lost back-to-back accesses
      - The four-phase handshake takes about four ring cycles. A second write to
@@ -128,7 +118,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        with a status.
      - ring run (back-to-back writes to one node at and below the spacing,
        a write and a read during a core reset)
-     - planned
+     - holds: ring run passes in the bench of the third top sign-off
    * - DR-8
      - the footprint table had no valid bits
      - After power-up the SRAM holds unknown values, the first miss reads
@@ -137,7 +127,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
      - 1,024 valid flip-flops, cleared by reset, qualify the tag compare.
      - four-state reset simulation with a miss in the first cycle after reset,
        ``pf_valid`` never unknown
-     - planned
+     - holds: four-state reset run on the RTL, no unknown output
    * - DR-9
      - the hub was overfilled
      - Four 587-bit dispatch registers and the 64-entry tracker in a 50 by
@@ -149,7 +139,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        select and broadcast.
      - floorplan check after placement (cell density per top region, at most
        60% in the hub)
-     - planned
+     - holds: hub at 33.2% after placement in the third top layout record
    * - DR-10
      - the horizontal channel was short of tracks
      - At the hub's west boundary about 1,525 east-west wires meet 1,822 M4
@@ -160,7 +150,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        bounding box about 540 by 360 um.
      - top-level global route with the bank's abstract (no overflow, M4 and
        M6 use at most 70% in the channel)
-     - planned
+     - holds: channel M4 65.4% and M6 65.6% at global route, no overflow, no router violation (third top layout record)
    * - DR-11
      - the north arm was a plain channel of 50 um
      - With identical banks in the square western part, both channels have
@@ -172,7 +162,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        most.
      - floorplan check after placement (fails any top-level strip without
        logic wider than 12 um)
-     - planned
+     - open: ``make check-gaps-top`` on the routed top finds 39.7 um without logic in the north arm
    * - DR-12
      - output ports were launched far from their pins
      - ``pf_*`` and ``fill_credit`` launched from the hub, 150 um from the
@@ -185,7 +175,7 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        mean clock arrival within 30 ps.
      - sign-off port budgets and port-register skew at SS after the clock
        tree, and the same timing with the late kit update's RC rules
-     - planned
+     - holds at the base kit: port skew 18.5 ps, port registers +19.9 ps, flat timing passes (third top layout record); timing with the update in the closure record of the kit update
    * - DR-13
      - the top's drop analysis left out the banks' current
      - The top's 2% share must carry the banks' load as well as its own. The
@@ -198,4 +188,4 @@ without power. The top's drop (4.1% a rail against 2%) is still open.
        bank has no power value.
      - the top's drop analysis with the banks' loads (sign-off ir, and
        ``make ir-levels``)
-     - planned
+     - built and holds: drop 1.78%/1.85% with each bank at 31.46 mW, ``make ir-levels`` passes

@@ -170,14 +170,29 @@ variation, and hold is checked at FF as well.
 north edge. The top and each bank build their own trees. Every bank's clock
 pins sit on its pin edge beside the hub, so the top's tree reaches the four
 banks over short, equal branches. The top balances its tree so that its own
-registers and the banks' registers see ``core_clk`` together, taking each
-bank's insertion delay from the bank's timing view.
+registers and the banks' registers see ``core_clk`` together. Each bank's
+abstract writes the mean clock arrival of its registers beside its timing
+views (199 ps at SS), and after the tree the top puts clock buffers in front
+of each bank clock pin while they bring that bank's registers nearer the
+top's mean. Flat timing then finds the banks' registers 11 ps after the
+top's at SS.
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay does not eat them. In exchange every port register must sit
 within 30 ps of that mean arrival. Port registers are placed within about
-30 um of their pins. The budgets themselves are listed in the Teruelo-BTB
-integration notes, section Port budgets.
+30 um of their pins. The 544 fill data and bitmap registers are held in a
+band along the south edge in front of their pins through placement, since
+the placer otherwise drew them 175 um into the hub.
+
+Timing repair after the tree and on global routes keeps 15 ps of hold
+margin beyond the SDC, which already holds 8 ps of hold uncertainty and 5%
+on-chip variation. The margin covers the change from estimated to routed
+wires, which reached 17 ps on one ring input of a closure run. A finish
+stage on the routed top then gives each end that still misses hold one
+buffer and routes only its nets again.
+
+The port budgets themselves are listed in the Teruelo-BTB integration
+notes, section Port budgets.
 
 Register groups that load on a valid bit sit behind clock-gate wrappers
 around the ASAP7 integrated clock gate, whose test enable is driven by
@@ -404,9 +419,26 @@ The sign-off command loads each bank copy with the power of the bank's own
 passing run, 31.5 mW at TT on the workload (16 mW of it SRAM). Our own check
 ``make ir-levels`` adds the top's drop at each bank's pins to the bank's
 own drop, per rail, against 3%, and fails when the top's run counted a bank
-with no power of its own. The grid that carries this load (M7 and M8 straps
-over the whole L, the banks included, and straps of their own over the
-64x28 SRAMs) is described in the second top layout record.
+with no power of its own.
+
+The top's current is mostly the SRAMs': sign-off loads a 64x28 SRAM with 6 mA
+and a 256x64 or 64x256 SRAM with 9 mA, each through its M4 supply bars,
+while the top's 57,000 cells draw about 12 mW in all. The top's grid
+therefore carries its current on the layers that hold no signals and
+thickens only over the SRAMs:
+
+* four 1.6 um M9 straps under each 16 um bump pad, and 1.7 um M8 straps
+  every 5.4 um, so that the M9 and M8 resistance between a bump and an SRAM
+  25 um away stays small,
+* M5 and M6 straps of their own every 1.08 um over every 256x64 and 64x28
+  SRAM, joined to the core's M7 straps,
+* a pair of M5 straps at each row end beside a bank or an SRAM, where the
+  last cells otherwise hang up to 10.8 um of thin rail from a strap.
+
+Between sign-off runs, ``make quick-ir`` estimates the drop of a layout with
+the cells' power of the last sign-off workload run. It agrees with sign-off
+within 0.1% at each rail's worst node when the power is the layout's own
+(third top layout record).
 
 
 Late kit update
