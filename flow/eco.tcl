@@ -1,0 +1,145 @@
+# Late kit update on a closed layout: banned cells swapped out, timing held
+# where the update breaks it, and only the touched nets routed again
+
+source [file dirname [info script]]/eco_setup.tcl
+source [file dirname [info script]]/eco_edits.tcl
+
+set ::clock_tree_built 1
+read_views {slow fast}
+read_db $start_dir/final.odb
+
+# The closed layout's placement regions have done their work. The ECO moves
+# only new and resized cells, which join no region.
+foreach group [[block] getGroups] { odb::dbGroup_destroy $group }
+foreach region [[block] getRegions] { odb::dbRegion_destroy $region }
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair aims. Setup and hold are repaired only at endpoints that miss, and
+# no hold padding is kept at endpoints that meet.
+set eco_setup_margin 0
+set eco_hold_margin 0
+set eco_rounds 3
+# Further detailed route calls on the wires of one that left violations
+set eco_route_calls 3
+set repair_options {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_cell_moves -skip_placing_again}
+
+set figures [open $build_dir/reports/eco_figures.txt w]
+proc record {key value} {
+  puts $::figures "$key $value"
+  flush $::figures
+  puts "eco: $key $value"
+}
+
+set banned_before [banned_counts]
+dict for {master count} $banned_before { record banned_before/$master $count }
+record banned_before [tcl::mathop::+ 0 {*}[dict values $banned_before]]
+
+# Parasitics of the closed layout under the update's rules
+remove_fillers
+set start_spefs [extract_corners $build_dir/start]
+set start_snapshot [placement_snapshot]
+
+# Swaps in place
+# These stay out of the incremental global route, which would take off the
+# wires of every net on a swapped cell. A wire is kept where it still lands
+# cleanly on the new cell's pin.
+set swaps [swap_banned_cells]
+record cells_swapped [llength [dict get $swaps swapped]]
+
+# Splits, upsizing and repair, whose nets the incremental route takes on
+global_route -start_incremental
+set splits [split_banned_cells]
+record cells_split [llength [dict get $splits split]]
+global_connect
+
+# Parasitics of the edited layout: extracted where wires stand, estimated
+# from the placement for the nets whose connections changed
+source $layer_rc_script
+estimate_parasitics -placement
+read_corner_spefs [filtered_spefs $start_spefs [dict get $splits nets] $build_dir/start_kept]
+read_constraints
+set_propagated_clock [all_clocks]
+report_eco_timing swapped
+
+# Former BUFx2 that now cost setup take the stronger buffer of the next
+# size.
+set upsized [upsize_slow_buffers [dict get $swaps buffers]]
+record buffers_upsized [llength $upsized]
+legalize_changed $start_snapshot
+
+# Rounds of repair, routing and extraction. Only endpoints and nets that
+# miss are repaired, by sizes and buffers alone, so the logic stays and the
+# cells that are not changed keep their places. The first round repairs on
+# the parasitics above, later ones on the extracted wires.
+set rerouted {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    remove_fillers
+    set round_snapshot [placement_snapshot]
+    global_route -start_incremental
+  } else {
+    set round_snapshot $start_snapshot
+  }
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only {*}$repair_options
+  legalize_changed $start_snapshot
+  report_eco_timing repaired_$round
+
+  record nets_destroyed_$round [llength [destroy_touched_wires $round_snapshot]]
+  global_route -end_incremental
+  lappend rerouted {*}[route_touched $build_dir/reports/eco_route_drc_$round.rpt]
+
+  filler_placement $fill_masters
+  global_connect
+  set final_spefs [extract_corners $build_dir/final]
+  read_corner_spefs $final_spefs
+  report_eco_timing routed_$round
+  if {[timing_met]} break
+}
+record rounds [expr {min($round, $eco_rounds)}]
+record nets_rerouted [llength [lsort -unique $rerouted]]
+check_placement
+
+# Changes against the closed layout
+set changes [compare_snapshot $start_snapshot]
+set changes_file [open $build_dir/reports/eco_changes.txt w]
+foreach key {added resized moved removed} {
+  record cells_$key [llength [dict get $changes $key]]
+  foreach name [dict get $changes $key] { puts $changes_file "$key $name" }
+}
+close $changes_file
+
+# The router's checker runs again on the filled layout, since the decap
+# cells bring M1 shapes under the routed wires.
+drt::check_drc -output_file $build_dir/reports/eco_drc.rpt
+set drc_count [count_violations $build_dir/reports/eco_drc.rpt]
+record drc_violations $drc_count
+
+set banned_after [banned_counts]
+dict for {master count} $banned_after { record banned_after/$master $count }
+record banned_after [tcl::mathop::+ 0 {*}[dict values $banned_after]]
+
+# Layout, netlist and reports; the parasitics of each corner are those of
+# the last round
+save_stage final
+write_verilog $build_dir/final.v
+foreach {name tag} $corners { file copy -force [dict get $final_spefs $tag] $build_dir/final_$tag.spef }
+file delete $build_dir/final.spef {*}[glob -nocomplain $build_dir/start*.spef]
+source [file dirname [info script]]/report_timing.tcl
+report_stage eco
+report_clock_skew -digits 1 > $build_dir/reports/eco_skew.rpt
+
+# Views that the GDS merge streams with
+set views [open $build_dir/final_views.txt w]
+puts $views "top $top_module"
+puts $views "lef $tech_lef"
+foreach lef $cell_lefs { puts $views "lef $lef" }
+foreach macro $macro_cells { puts $views "lef [kit_macro_lef $macro]" }
+foreach gds $cell_gds { puts $views "gds $gds" }
+close $views
+close $figures
+
+if {[dict size $banned_after]} { error "banned cells left: $banned_after" }
+if {$drc_count > 0} { error "$drc_count router violations on the filled layout" }
+if {![timing_met]} { error "timing not met after $eco_rounds rounds, see $build_dir/reports/eco_figures.txt" }
