@@ -27,7 +27,7 @@ $(1)_eco_dir := $(BUILD_ROOT)/$(1)_eco
 # level's own stages.
 $$($(1)_eco_dir)/eco.stamp: FORCE
 	$$(call stamp,$(BUILD_ROOT)/$(1)/final.odb $(eco_update_dir)/kit_update.tcl $(eco_update_dir)/banned.txt \
-	  $(eco_scripts) flow/$(1).tcl $(flow_common) $(2) $(3),$$(PNR_STAMP))
+	  $(eco_scripts) flow/$(1).tcl $(wildcard flow/eco_$(1).tcl) $(flow_common) $(2) $(3),$$(PNR_STAMP))
 
 $$($(1)_eco_dir)/final.odb: $$($(1)_eco_dir)/eco.stamp $(eco_update_ready) $(3)
 	$$(call eco_run,$(1),eco)

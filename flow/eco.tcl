@@ -21,6 +21,8 @@ set eco_hold_margin 0
 set eco_rounds 3
 # Further detailed route calls on the wires of one that left violations
 set eco_route_calls 3
+# A level may aim its repair further on. Its own file is read last.
+if {[file exists $flow_dir/eco_$level.tcl]} { source $flow_dir/eco_$level.tcl }
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_cell_moves -skip_placing_again}
 
 set figures [open $build_dir/reports/eco_figures.txt w]
@@ -83,7 +85,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only {*}$repair_options
-  legalize_changed $start_snapshot
+
+  # Only the cells that this round adds or grows move. Cells of an earlier
+  # round are routed already, and moving them in round 2 left the top's
+  # route with 7,010 violations.
+  legalize_changed $round_snapshot
   report_eco_timing repaired_$round
 
   record nets_destroyed_$round [llength [destroy_touched_wires $round_snapshot]]

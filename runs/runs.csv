@@ -19,3 +19,5 @@ top_layout_6,top,gds,-0.002,-0.002,0.003,0,0,155719.1,runs/top_layout_2.rst
 top_signoff_4,top,signoff,0.000,0.000,0.003,0,0,155719.1,runs/top_signoff_2.rst
 top_layout_7,top,gds,0.000,0.000,0.001,0,0,155719.1,runs/top_layout_3.rst
 top_signoff_5,top,signoff,0.000,0.000,0.001,0,0,155719.1,runs/top_layout_3.rst
+bank_eco_1,bank,signoff,0.000,0.000,0.013,0,0,15965.7,runs/eco_1.rst
+top_eco_4,top,route,-0.007,-0.007,0.000,0,52,155719.1,runs/eco_1.rst

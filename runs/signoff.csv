@@ -14,6 +14,21 @@ bank,setup_slack_ns,0.070703
 bank,synth_cells,23646
 bank,timed_endpoints,25298
 bank,wire_length_um,251121
+bank_eco,bench_fill_lines_per_kcycle,1000
+bank_eco,bench_lookup_latency_cycles,7
+bank_eco,cell_area_um2,5008.75
+bank_eco,core_area_um2,15965.7
+bank_eco,die_area_um2,17076.1
+bank_eco,excepted_endpoints,824
+bank_eco,exceptions,12
+bank_eco,hold_slack_ns,0.012806
+bank_eco,max_delays_ns,10.8695
+bank_eco,period_ns,0.8695
+bank_eco,power_mw,31.488
+bank_eco,setup_slack_ns,0.025007
+bank_eco,synth_cells,23646
+bank_eco,timed_endpoints,25298
+bank_eco,wire_length_um,252541
 top,bench_fill_lines_per_kcycle,1000
 top,bench_lookup_latency_cycles,7
 top,cell_area_um2,8591.92

@@ -20,42 +20,52 @@ east region, and the L2 ports, tracker and staging SRAMs in the south arm.
 ## Targets and measured results
 
 Bank figures come from its full sign-off run (record `runs/bank_signoff_2.rst`,
-commit d631a6a, repeated with the current bench and the same layout); top
-figures from its full sign-off run (`runs/top_signoff_2.rst`) unless marked
-as the flow's own report.
+commit d631a6a; the bank rebuilt from the current commit gives the same
+GDS). Top figures come from its third full sign-off run (record
+`runs/top_layout_3.rst`, layout of commit df39d03) unless marked as our own
+check.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.15 GHz, setup at SS with OCV | bank +70.7 ps; top +34.0 ps (the flow's own report: -2.1 ps) | bank_signoff_2, top_signoff_2 |
-| hold at FF | bank +11.3 ps; top +2.9 ps | bank_signoff_2, top_signoff_2 |
-| flat timing across the levels (own check) | setup -44.8 ps at `pf_pline[44]`, hold -0.1 ps (func); shift passes | top_signoff_2, `make flat-timing` |
-| port registers at the mean clock arrival (5% of the period) | bank 10.5 ps; top 35.7 ps at SS (the plan's 30 ps: missed, 38.2 ps in our own report) | bank_signoff_2, top_signoff_2 |
+| core clock 1.15 GHz, setup at SS with OCV | bank +70.7 ps; top +10.3 ps | bank_signoff_2, top_layout_3 |
+| hold at FF | bank +11.3 ps; top +0.6 ps | bank_signoff_2, top_layout_3 |
+| flat timing across the levels (own check) | setup +3.9 ps at SS, hold +1.2 ps at FF, both modes pass | top_layout_3, `make flat-timing` |
+| port registers at the mean clock arrival (5% of the period) | bank 10.5 ps; top 18.5 ps at SS (our own bound of 30 ps: +19.9 ps, passes) | bank_signoff_2, top_layout_3 |
 | lookup latency at most 7 cycles | 7 | bench, workload run |
 | fills accepted at least 980 per 1,000 cycles | 1000 | bench, workload and loop runs |
-| static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.27%; top 4.13% / 4.16% (missed); bank plus top at the banks' pins 2.47% / 1.67%, own check | bank_signoff_2, top_signoff_2 |
-| SLVT at most 28% of cells | bank 14.7%, top 5.9% of logic cells | own check, slvt-bank and slvt-top on the final layouts |
-| about 290,000 placed cells and 25 SRAMs (estimate) | whole block 123,337 synthesized and 195,015 placed cells (banks 4 x 23,646 / 34,366, top 28,753 / 57,551), 25 SRAMs; the bank's planned size is corrected to 24,000 cells (the 32 lanes synthesize smaller than estimated) | bank_signoff_2, top_signoff_2 |
+| static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.27%; top 1.78% / 1.85%; bank plus top at the banks' pins 1.89% / 1.32%, own check | bank_signoff_2, top_layout_3 |
+| SLVT at most 28% of cells | bank 14.7%, top 6.6% of logic cells | own check, slvt-bank and slvt-top on the final layouts |
+| about 290,000 placed cells and 25 SRAMs (estimate) | whole block 123,337 synthesized and 194,194 placed cells (banks 4 x 23,646 / 34,366, top 28,753 / 56,730), 25 SRAMs; the bank's planned size is corrected to 24,000 cells (the 32 lanes synthesize smaller than estimated) | bank_signoff_2, top_layout_3 |
 | 62% starting utilization in the bank | 62.2% | bank floorplan check |
-| L outline, 3:2 box less its north-east corner | 486 x 324 um box, notch 162 x 129.6 um | top layout |
-| coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | bank_signoff_2, top_signoff_2 |
-| DRC and LVS | bank passes both; top passes both | bank_signoff_2, top_signoff_2 |
+| L outline, 3:2 box less its north-east corner | 486 x 324 um box (157,464 um2 of die), notch 162 x 129.6 um | top layout, sign-off goal |
+| coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | bank_signoff_2, top_layout_3 |
+| DRC and LVS | bank passes both; top passes both | bank_signoff_2, top_layout_3 |
+| no logic-free gap over 12 um in an arm (design review DR-11, own check) | 39.7 um in the north arm (missed) | `make check-gaps-top` |
 
 ## Status
 
-Not signed off. The bank gives SIGNOFF PASS. The top is built to GDS on the
-bank's layout, and its full sign-off run passes 27 checks, DRC, LVS, slack,
-equivalence, mutants and the bank's level among them. It ended in SIGNOFF
-FAIL only because a pending row for the port skew, which now passes, was
-still listed; that row is removed. The static drop at the top (4.1% a rail
-against 2%) stays open, as do two of our own checks: flat timing (the port
-budgets lose 28 ps when the banks' registers count into the mean clock
-arrival) and the plan's 30 ps bound on the top's port registers. Each miss
-stands in `signoff/pending` with its figure, and `runs/top_signoff_2.rst`
-gives the causes.
+Not released. Both levels of the closed design give SIGNOFF PASS: the bank
+on its second full run and the top on its third, which closed the static
+drop, flat timing and the port registers. Every own check passes on those
+layouts except the gap check of design review row DR-11, which stays in
+`signoff/pending` with its figure. A whole `make signoff` from a clean
+checkout has not been run as one command; its parts were run separately.
 
-The RTL is frozen from the commit that states the outline in the plan
-(section Floorplan, Outline at RTL freeze). The late kit update and its ECO
-have not been started.
+The late kit update is built by script (`make kit-update`) and taken by a
+scripted ECO on the closed databases (`make eco-bank`, `make eco-top`,
+record `runs/eco_1.rst`). The bank's ECO gives SIGNOFF PASS under the
+update's Liberty and extraction rules (`signoff/bank_eco.toml`): no banned
+instance left of 6,607, setup +25.0 ps, hold +12.8 ps, drop 0.37%, pins,
+macros and die unchanged. The top's ECO has not closed: its first round routes clean after
+repair, but setup then misses, and a second round's route breaks (four
+attempts, listed in the record). The top's ECO is therefore not signed
+off.
+
+Hand-off views (`make handoff`) and release 1.0 are not built yet.
+
+The landing test `.ci/run` was rehearsed on a clean clone of commit 416b266
+with an empty HOME, on seven cores: 12 of 12 steps passed in 46 minutes.
+Later commits change only the ECO's own scripts, records and documents.
 
 ## Building
 
@@ -64,7 +74,12 @@ make. `make bank` builds the bank from RTL to GDS and its abstract, `make top`
 builds the top on that abstract to GDS, and `make checks` runs our own checks
 (scan shift, four-state reset, SLVT share, equivalence). `make flat-timing`,
 `make clocks-top` and `make ir-levels` time the levels flat, hold the top's
-port registers to the plan's 30 ps and add the levels' drops. `make signoff`
+port registers to the plan's 30 ps and add the levels' drops, `make
+check-gaps-top` looks for logic-free gaps in the arms, and `make quick-ir`
+estimates the top's drop between sign-off runs. `make kit-update`,
+`make update-timing-bank` (and `-top`), `make eco-bank` and `make eco-top`
+build the late kit update, time the closed layouts under it and take it by
+ECO into `build/bank_eco` and `build/top_eco`. `make signoff`
 builds both levels, runs the sign-off command on the bank and then the top,
 and runs every own check; it fails if any of them fails. `.ci/run` is the
 landing test. Stages rerun when the content of their inputs or the thread
