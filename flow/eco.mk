@@ -75,3 +75,12 @@ $(top_eco_dir)/final.gds: $(top_eco_dir)/final.odb $(bank_eco_dir)/final.gds scr
 	@rm -f $(top_eco_dir)/cells.gds
 
 eco-top: $(top_eco_dir)/final.gds $(top_eco_dir)/reports/check_eco.txt
+
+# The top's moved cells, as the [frozen] exceptions of its sign-off
+.PHONY: frozen-except check-frozen-except
+
+frozen-except: $(top_eco_dir)/final.odb
+	python3 scripts/frozen_except.py --changes $(top_eco_dir)/reports/eco_changes.txt --config signoff/top_eco.toml
+
+check-frozen-except: $(top_eco_dir)/final.odb
+	python3 scripts/frozen_except.py --changes $(top_eco_dir)/reports/eco_changes.txt --config signoff/top_eco.toml --check
