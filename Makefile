@@ -165,6 +165,7 @@ $(eval $(call level_rules,bank))
 -include flow/kit_update.mk
 -include flow/eco.mk
 -include flow/gaps.mk
+-include flow/handoff.mk
 
 FORCE:
 
@@ -190,11 +191,16 @@ top_srams := fakeram_256x64 fakeram7_64x256 fakeram7_64x28
 slvt_limit := 0.28
 
 # Inputs, which a check of a bad input can replace. The bank's netlist and
-# scan report serve the top's scan check as well.
-SCAN_BANK_NETLIST ?= $(BUILD_ROOT)/bank/final.v
+# scan report serve the top's scan check as well. CHECK_BANK_DIR and
+# CHECK_TOP_DIR name the layouts checked: the closed design's or its ECO's,
+# whose scan chains are those of the closed design.
+CHECK_BANK_DIR ?= $(BUILD_ROOT)/bank
+CHECK_TOP_DIR ?= $(BUILD_ROOT)/top
+SCAN_BANK_NETLIST ?= $(CHECK_BANK_DIR)/final.v
 SCAN_BANK_REPORT ?= $(BUILD_ROOT)/bank/reports/scan_chains.txt
-EQ_BANK_NETLIST ?= $(BUILD_ROOT)/bank/final.v
-SLVT_BANK_DEF ?= $(BUILD_ROOT)/bank/final.def
+SCAN_TOP_REPORT ?= $(BUILD_ROOT)/top/reports/scan_chains.txt
+EQ_BANK_NETLIST ?= $(CHECK_BANK_DIR)/final.v
+SLVT_BANK_DEF ?= $(CHECK_BANK_DIR)/final.def
 SLVT_TOP_DEF ?= $(check_dir)/top/layout.def
 EQ_TOP_NETLIST ?= $(check_dir)/top/netlist.v
 RESET_SIM_REPLACE ?=
@@ -212,20 +218,20 @@ top_snapshot := $(check_dir)/top/snapshot.txt
 $(top_snapshot): FORCE
 	@mkdir -p $(@D)
 	@rm -f $(@D)/netlist.v $(@D)/layout.odb $(@D)/layout.def $@
-	@if [ -f $(BUILD_ROOT)/top/final.v ]; then \
-	  cp $(BUILD_ROOT)/top/final.v $(@D)/netlist.v && echo "netlist final.v" > $@.new; \
+	@if [ -f $(CHECK_TOP_DIR)/final.v ]; then \
+	  cp $(CHECK_TOP_DIR)/final.v $(@D)/netlist.v && echo "netlist $(CHECK_TOP_DIR)/final.v" > $@.new; \
 	else \
 	  for stage in route cts place; do \
-	    if [ -f $(BUILD_ROOT)/top/$$stage.odb ]; then cp $(BUILD_ROOT)/top/$$stage.odb $(@D)/layout.odb; echo "netlist $$stage.odb" > $@.new; break; fi; \
+	    if [ -f $(CHECK_TOP_DIR)/$$stage.odb ]; then cp $(CHECK_TOP_DIR)/$$stage.odb $(@D)/layout.odb; echo "netlist $(CHECK_TOP_DIR)/$$stage.odb" > $@.new; break; fi; \
 	  done; \
-	  [ -f $(@D)/layout.odb ] || { echo "no top layout in $(BUILD_ROOT)/top"; exit 1; }; \
+	  [ -f $(@D)/layout.odb ] || { echo "no top layout in $(CHECK_TOP_DIR)"; exit 1; }; \
 	  $(call write_netlist,$(@D)/layout.odb,$(@D)/netlist.v) > $(@D)/write_netlist.log 2>&1 \
 	    || { tail -20 $(@D)/write_netlist.log; exit 1; }; \
 	fi
 	@for stage in final route cts place; do \
-	  if [ -f $(BUILD_ROOT)/top/$$stage.def ]; then cp $(BUILD_ROOT)/top/$$stage.def $(@D)/layout.def; echo "def $$stage.def" >> $@.new; break; fi; \
+	  if [ -f $(CHECK_TOP_DIR)/$$stage.def ]; then cp $(CHECK_TOP_DIR)/$$stage.def $(@D)/layout.def; echo "def $(CHECK_TOP_DIR)/$$stage.def" >> $@.new; break; fi; \
 	done
-	@cp $(BUILD_ROOT)/top/reports/scan_chains.txt $(@D)/scan_chains.txt
+	@cp $(SCAN_TOP_REPORT) $(@D)/scan_chains.txt
 	@mv $@.new $@
 	@sed 's/^/[top snapshot] /' $@
 
@@ -272,7 +278,7 @@ slvt-bank:
 
 slvt-top: $(top_snapshot)
 	python3 scripts/slvt_share.py --name top --def $(SLVT_TOP_DEF) $(addprefix --lef ,$(kit_cell_lefs)) \
-	  --block teruelo_bank=$(BUILD_ROOT)/bank/final.def --limit $(slvt_limit)
+	  --block teruelo_bank=$(CHECK_BANK_DIR)/final.def --limit $(slvt_limit)
 
 # Equivalence of each level's last netlist with its RTL
 eq_settings = $(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl tools/eqcheck/synth_stages.tcl tools/checks.mk \
@@ -359,29 +365,41 @@ quick-ir:
 
 power-sources: $(BUILD_ROOT)/top/pdn.odb
 	python3 scripts/power_sources.py --bumps $(BUILD_ROOT)/top/reports/bumps.txt --config signoff/top.toml
+	python3 scripts/power_sources.py --bumps $(BUILD_ROOT)/top/reports/bumps.txt --config signoff/top_eco.toml
 
 check-power-sources: $(BUILD_ROOT)/top/pdn.odb
 	python3 scripts/power_sources.py --bumps $(BUILD_ROOT)/top/reports/bumps.txt --config signoff/top.toml --check
+	python3 scripts/power_sources.py --bumps $(BUILD_ROOT)/top/reports/bumps.txt --config signoff/top_eco.toml --check
 
-# Sign-off of every level: both levels built to GDS, the sign-off command on
-# the bank and then on the top, and our own checks. Every step runs, and the
-# target fails if any of them failed.
+# Sign-off of the closed design and of its ECO at both levels: every layout
+# built, the sign-off command on each configuration, the bank ahead of the
+# top, and our own checks on both designs. Every step runs, and the target
+# fails if any of them failed.
 SIGNOFF_JOBS ?= 8
+signoff_configs := bank top bank_eco top_eco
 signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels check-gaps-top
+eco_signoff_steps := check-frozen-except checks ir-levels check-gaps-top
+eco_check_vars = CHECK_BANK_DIR=$(BUILD_ROOT)/bank_eco CHECK_TOP_DIR=$(BUILD_ROOT)/top_eco check_dir=$(BUILD_ROOT)/checks_eco \
+  IR_TOP_RUN=$(BUILD_ROOT)/signoff/top_eco IR_BANK_RUN=$(BUILD_ROOT)/signoff/bank_eco IR_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def \
+  IR_BANK_LEF=$(BUILD_ROOT)/bank_eco/abstract/teruelo_bank.lef GAPS_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def
 
 signoff:
-	$(MAKE) bank top
+	$(MAKE) bank top eco-bank eco-top
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@failed=""; \
-	for level in bank top; do \
-	  echo "[signoff] $$level"; \
-	  $(PIN_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(BUILD_ROOT)/signoff/$$level.log 2>&1; \
-	  grep -E "^(FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$level.log; \
-	  grep -q "^SIGNOFF PASS" $(BUILD_ROOT)/signoff/$$level.log || failed="$$failed signoff-$$level"; \
+	for config in $(signoff_configs); do \
+	  echo "[signoff] $$config"; \
+	  $(PIN_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record > $(BUILD_ROOT)/signoff/$$config.log 2>&1; \
+	  grep -E "^(FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$config.log; \
+	  grep -q "^SIGNOFF PASS" $(BUILD_ROOT)/signoff/$$config.log || failed="$$failed signoff-$$config"; \
 	done; \
 	for step in $(signoff_steps); do \
 	  echo "[signoff] $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(eco_signoff_steps); do \
+	  echo "[signoff] eco $$step"; \
+	  $(MAKE) --no-print-directory $(eco_check_vars) $$step || failed="$$failed eco-$$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
