@@ -19,8 +19,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set eco_setup_margin 0
 set eco_hold_margin 0
 set eco_rounds 3
+# Former BUFx2 of setup repair take the next size into a free site beside
+# them, and nets whose wires are to be routed again are timed on estimated
+# wires (off: the bank's ECO, signed off without it)
+set eco_in_place 0
+# A detailed route call that leaves more violations than this stops the
+# stage, since further calls on such a route took hours
+set eco_route_give_up 2000
 # Further detailed route calls on the wires of one that left violations
 set eco_route_calls 3
+# The nets whose wires pass within this distance of a violation are routed
+# again with the nets that it names (0: only those)
+set eco_route_window_um 0
+# Before a further round of repair, nets on paths that miss setup and are
+# routed over this many times their pins' span are routed again ahead of
+# the others (0: not)
+set eco_detour_ratio 0
+set eco_route_options {}
 # A level may aim its repair further on. Its own file is read last.
 if {[file exists $flow_dir/eco_$level.tcl]} { source $flow_dir/eco_$level.tcl }
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_cell_moves -skip_placing_again}
@@ -40,6 +55,7 @@ record banned_before [tcl::mathop::+ 0 {*}[dict values $banned_before]]
 remove_fillers
 set start_spefs [extract_corners $build_dir/start]
 set start_snapshot [placement_snapshot]
+if {$eco_in_place} { build_row_index }
 
 # Swaps in place
 # These stay out of the incremental global route, which would take off the
@@ -47,6 +63,7 @@ set start_snapshot [placement_snapshot]
 # cleanly on the new cell's pin.
 set swaps [swap_banned_cells]
 record cells_swapped [llength [dict get $swaps swapped]]
+if {$eco_in_place} { record buffers_grown_in_place [dict get $swaps grown] }
 
 # Splits, upsizing and repair, whose nets the incremental route takes on
 global_route -start_incremental
@@ -68,6 +85,26 @@ report_eco_timing swapped
 set upsized [upsize_slow_buffers [dict get $swaps buffers]]
 record buffers_upsized [llength $upsized]
 legalize_changed $start_snapshot
+if {$eco_in_place} {
+  record buffers_grown_in_place_all [dict size $grown_in_place]
+  # Nets whose wires no longer fit lose their extracted parasitics, so that
+  # repair sees them at the new places
+  set reroute_nets [concat [dict get $splits nets] [dict keys [touched_nets $start_snapshot]]]
+  record nets_to_reroute [llength [lsort -unique $reroute_nets]]
+  estimate_parasitics -placement
+  read_corner_spefs [filtered_spefs $start_spefs $reroute_nets $build_dir/start_placed]
+  report_eco_timing legalized
+}
+
+# Fill, parasitics of every corner and timing after a route
+proc extract_and_time {stage} {
+  global fill_masters build_dir final_spefs
+  filler_placement $fill_masters
+  global_connect
+  set final_spefs [extract_corners $build_dir/final]
+  read_corner_spefs $final_spefs
+  report_eco_timing $stage
+}
 
 # Rounds of repair, routing and extraction. Only endpoints and nets that
 # miss are repaired, by sizes and buffers alone, so the logic stays and the
@@ -75,33 +112,79 @@ legalize_changed $start_snapshot
 # the parasitics above, later ones on the extracted wires.
 set rerouted {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$round > 1} {
+  # A round of repair and routing. With eco_in_place only the first: on the
+  # top, a second one's global route overfilled the channel beside the
+  # south-west bank and its route did not close.
+  if {$round == 1 || !$eco_in_place} {
+    if {$round > 1} {
+      remove_fillers
+      set round_snapshot [placement_snapshot]
+      global_route -start_incremental
+    } else {
+      set round_snapshot $start_snapshot
+    }
+    repair_design -slew_margin 0 -cap_margin 0
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only {*}$repair_options
+
+    # Only the cells that this round adds or grows move. Cells of an
+    # earlier round are routed already, and moving them in round 2 left the
+    # top's route with 7,010 violations.
+    legalize_changed $round_snapshot
+    report_eco_timing repaired_$round
+
+    record nets_destroyed_$round [llength [destroy_touched_wires $round_snapshot]]
+    global_route -end_incremental
+    if {[catch {route_touched $build_dir/reports/eco_route_drc_$round.rpt} routed]} {
+      write_db $build_dir/eco_round_$round.odb
+      error $routed
+    }
+    lappend rerouted {*}$routed
+    write_db $build_dir/eco_round_$round.odb
+    extract_and_time routed_$round
+    if {[timing_met]} break
+  }
+
+  # Long detours of the route, on paths that miss setup or on nets that
+  # miss their slew or load limit, are routed again from new global routes
+  # ahead of the other nets.
+  if {$eco_detour_ratio > 0} {
+    set detoured [detoured_nets $eco_detour_ratio]
+    record detoured_nets_$round [llength $detoured]
+    if {[llength $detoured]} {
+      remove_fillers
+      lappend rerouted {*}[reroute_nets $detoured $build_dir/reports/eco_route_drc_${round}_detours.rpt]
+      extract_and_time detours_$round
+      if {[timing_met]} break
+    }
+  }
+
+  # What still misses is mended by cells of the same footprint and by hold
+  # buffers, so that no other cell moves and few nets are routed again.
+  if {$eco_in_place} {
     remove_fillers
     set round_snapshot [placement_snapshot]
     global_route -start_incremental
-  } else {
-    set round_snapshot $start_snapshot
+    # Slew and load repair would take on several hundred nets over the
+    # banks as well, so every other net is held.
+    set limit_nets [limit_violation_nets]
+    record limit_nets_$round [llength $limit_nets]
+    if {[llength $limit_nets]} {
+      set_dont_touch [get_nets *]
+      unset_dont_touch [get_nets $limit_nets]
+      repair_design -slew_margin 0 -cap_margin 0 -match_cell_footprint
+      unset_dont_touch [get_nets *]
+    }
+    repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering {*}$repair_options
+    repair_timing -hold -hold_margin 0 -hold_missed_only -match_cell_footprint {*}$repair_options
+    legalize_changed $round_snapshot
+    report_eco_timing mending_$round
+    record nets_destroyed_${round}_mended [llength [destroy_touched_wires $round_snapshot]]
+    global_route -end_incremental
+    lappend rerouted {*}[route_touched $build_dir/reports/eco_route_drc_${round}_mended.rpt]
+    extract_and_time mended_$round
+    if {[timing_met]} break
   }
-  repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only {*}$repair_options
-
-  # Only the cells that this round adds or grows move. Cells of an earlier
-  # round are routed already, and moving them in round 2 left the top's
-  # route with 7,010 violations.
-  legalize_changed $round_snapshot
-  report_eco_timing repaired_$round
-
-  record nets_destroyed_$round [llength [destroy_touched_wires $round_snapshot]]
-  global_route -end_incremental
-  lappend rerouted {*}[route_touched $build_dir/reports/eco_route_drc_$round.rpt]
-
-  filler_placement $fill_masters
-  global_connect
-  set final_spefs [extract_corners $build_dir/final]
-  read_corner_spefs $final_spefs
-  report_eco_timing routed_$round
-  if {[timing_met]} break
 }
 record rounds [expr {min($round, $eco_rounds)}]
 record nets_rerouted [llength [lsort -unique $rerouted]]

@@ -1,5 +1,22 @@
 # Top ECO settings
-# Repair on the first round's estimated wires left 7 ends up to 98 ps short
-# once routed, and a second round's route did not close, so the first
-# round aims 25 ps further on.
-set eco_setup_margin 25
+# Of the top's 17,884 BUFx2, 8,721 come from setup and slew repair on long
+# wires, where the hold-buffer footprint cost up to 690 ps. They take BUFx3
+# in a free site beside them instead, since 6,000 cells moved by
+# legalization had sent 14,152 nets back to the router. Repair aims 10 ps
+# past setup.
+set eco_in_place 1
+set eco_setup_margin 10
+
+# The route's last violations sit at the staging SRAMs' west pins, among
+# kept wires. A violation that a call leaves takes the wires beside it
+# along into the next call.
+set eco_route_window_um 0.5
+set eco_route_calls 4
+set eco_route_give_up 20000
+
+# The first round's misses (up to 89 ps) were nets routed anew around the
+# crowded column beside the south-west bank, along global routes that had
+# gone round the congestion of the first round: net23531 took 286.7 um
+# where the closed layout has 65.8 um. Routed again from new global routes,
+# it took 68.6 um.
+set eco_detour_ratio 1.5
