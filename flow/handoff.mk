@@ -35,14 +35,14 @@ define handoff_rules
 $(handoff_dir)/$(1)/MANIFEST: $(2)/final.odb $(2)/final.def $(2)/final.gds $(2)/final.v \
     $(2)/abstract/$(3).lef $(foreach corner,$(handoff_corners),$(2)/abstract/$(3)_$(corner).lib) \
     $(foreach corner,$(handoff_corners),$(subst %,$(corner),$(5))) \
-    constraints/$(4)_func.sdc constraints/$(4)_shift.sdc scripts/pin_order.py
+    constraints/$(4)_func.sdc constraints/$(4)_shift.sdc scripts/pin_order.py scripts/lef_outline.py
 	@echo "[handoff] $(1)"
 	@rm -rf $(handoff_dir)/$(1) && mkdir -p $(handoff_dir)/$(1)
 	cp $(2)/final.odb $(handoff_dir)/$(1)/$(3).odb
 	cp $(2)/final.def $(handoff_dir)/$(1)/$(3).def
 	cp $(2)/final.gds $(handoff_dir)/$(1)/$(3).gds
 	cp $(2)/final.v $(handoff_dir)/$(1)/$(3).v
-	cp $(2)/abstract/$(3).lef $(handoff_dir)/$(1)/$(3).lef
+	python3 scripts/lef_outline.py --lef $(2)/abstract/$(3).lef --def $(2)/final.def --out $(handoff_dir)/$(1)/$(3).lef
 	$(foreach corner,$(handoff_corners),cp $(2)/abstract/$(3)_$(corner).lib $(handoff_dir)/$(1)/$(3)_$(corner).lib &&) true
 	$(foreach corner,$(handoff_corners),cp $(subst %,$(corner),$(5)) $(handoff_dir)/$(1)/$(3)_$(corner).spef &&) true
 	cp constraints/$(4)_func.sdc $(handoff_dir)/$(1)/$(3)_func.sdc
