@@ -84,3 +84,8 @@ frozen-except: $(top_eco_dir)/final.odb
 
 check-frozen-except: $(top_eco_dir)/final.odb
 	python3 scripts/frozen_except.py --changes $(top_eco_dir)/reports/eco_changes.txt --config signoff/top_eco.toml --check
+
+# Pictures of the ECO layouts
+$(BUILD_ROOT)/%_eco/final.png: $(BUILD_ROOT)/%_eco/final.odb scripts/layout_image.tcl
+	BUILD_DIR=$(BUILD_ROOT)/$*_eco IMAGE=$@ IMAGE_WIDTH=480 $(LAYOUT_IMAGE) scripts/layout_image.tcl \
+	  > $(BUILD_ROOT)/$*_eco/logs/image.log 2>&1 || { tail -30 $(BUILD_ROOT)/$*_eco/logs/image.log; exit 1; }

@@ -35,6 +35,9 @@ set eco_route_window_um 0
 # routed over this many times their pins' span are routed again ahead of
 # the others (0: not)
 set eco_detour_ratio 0
+# Hold slack that the mending after the route aims for, at the ends that miss
+# it
+set eco_mend_hold_margin 0
 set eco_route_options {}
 # A level may aim its repair further on. Its own file is read last.
 if {[file exists $flow_dir/eco_$level.tcl]} { source $flow_dir/eco_$level.tcl }
@@ -176,7 +179,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       unset_dont_touch [get_nets *]
     }
     repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering {*}$repair_options
-    repair_timing -hold -hold_margin 0 -hold_missed_only -match_cell_footprint {*}$repair_options
+    repair_timing -hold -hold_margin $eco_mend_hold_margin -hold_missed_only -match_cell_footprint {*}$repair_options
     legalize_changed $round_snapshot
     report_eco_timing mending_$round
     record nets_destroyed_${round}_mended [llength [destroy_touched_wires $round_snapshot]]

@@ -20,3 +20,8 @@ set eco_route_give_up 20000
 # where the closed layout has 65.8 um. Routed again from new global routes,
 # it took 68.6 um.
 set eco_detour_ratio 1.5
+
+# Sign-off's fast corner extracts at minimum RC and found one ring input 1.1
+# ps worse for hold than the stage's timer (-0.8 against +0.3 ps), so the
+# mending gives ends within 3 ps a hold buffer.
+set eco_mend_hold_margin 3
