@@ -21,3 +21,8 @@ top_layout_7,top,gds,0.000,0.000,0.001,0,0,155719.1,runs/top_layout_3.rst
 top_signoff_5,top,signoff,0.000,0.000,0.001,0,0,155719.1,runs/top_layout_3.rst
 bank_eco_1,bank,signoff,0.000,0.000,0.013,0,0,15965.7,runs/eco_1.rst
 top_eco_4,top,route,-0.007,-0.007,0.000,0,52,155719.1,runs/eco_1.rst
+top_eco_5,top,legalize,,,,,,155719.1,runs/eco_2.rst
+top_eco_6,top,route,,,,0,29,155719.1,runs/eco_2.rst
+top_eco_7,top,route,-0.089,,0.000,0,6111,155719.1,runs/eco_2.rst
+top_eco_8,top,route,-0.008,,0.000,0,10874,155719.1,runs/eco_2.rst
+top_eco_9,top,eco,0.002,0.000,0.000,0,0,155719.1,runs/eco_2.rst
