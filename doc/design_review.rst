@@ -13,7 +13,8 @@ plan left both to the specification.
 
 The status column gives each row's state after the third top sign-off
 (SIGNOFF PASS, recorded with its closure runs in the third top layout
-record) and names the run or check it rests on. DR-11 is the one open row:
+record) and the sign-off of the top's late kit update ECO (second ECO
+record), and names the run or check it rests on. DR-11 is the one open row:
 every arm holds logic, but the routed top still has squares without logic
 far over 12 um in the north arm and the horizontal channel.
 
@@ -162,7 +163,7 @@ far over 12 um in the north arm and the horizontal channel.
        most.
      - floorplan check after placement (fails any top-level strip without
        logic wider than 12 um)
-     - open: ``make check-gaps-top`` on the routed top finds 39.7 um without logic in the north arm
+     - open: ``make check-gaps-top`` on the routed top finds 39.7 um without logic in the north arm and 42.8 um in the horizontal channel's west arm, and the same on the top's ECO; no fix was tried
    * - DR-12
      - output ports were launched far from their pins
      - ``pf_*`` and ``fill_credit`` launched from the hub, 150 um from the
@@ -175,7 +176,7 @@ far over 12 um in the north arm and the horizontal channel.
        mean clock arrival within 30 ps.
      - sign-off port budgets and port-register skew at SS after the clock
        tree, and the same timing with the late kit update's RC rules
-     - holds at the base kit: port skew 18.5 ps, port registers +19.9 ps, flat timing passes (third top layout record); timing with the update in the closure record of the kit update
+     - holds at the base kit: port skew 18.5 ps, port registers +19.9 ps, flat timing passes (third top layout record); with the update, in the top ECO sign-off: port skew 23.9 ps at SS, setup +17.3 ps, hold +2.6 ps (second ECO record)
    * - DR-13
      - the top's drop analysis left out the banks' current
      - The top's 2% share must carry the banks' load as well as its own. The

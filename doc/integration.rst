@@ -14,63 +14,248 @@ Chip integration receives the top as one block. The bank's views are handed
 over too, because the top's netlist and GDS instantiate the bank and because a
 flat check of the chip needs them.
 
+Both levels of the base design are built and signed off. The figures below
+come from these runs, and each figure names its run by the short name in the
+first column:
 
-Deliverables
-------------
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
 
-Every level is delivered twice, once for the base design and once for its
-ECO with the late kit update, each from its own database.
+   * - run
+     - run record
+     - layout
+   * - bank sign-off
+     - *Bank, second full sign-off*
+     - the bank of commit d631a6a
+   * - top sign-off
+     - *Top level, closure runs and third full sign-off*
+     - the top of commit df39d03
+   * - top own checks
+     - the same record, our own checks on the top sign-off layout
+     - the top of commit df39d03
+   * - bank ECO sign-off
+     - *Late kit update: the closed layouts under the update, and the ECO*,
+       section The bank's ECO
+     - the bank sign-off layout after the late kit update ECO
 
-=========================  ======================================================================
-view                       content
-=========================  ======================================================================
-database                   the routed layout database, also written as DEF
-GDS                        final layout, the bank's GDS inside the top's
-LEF                        abstract with pins, obstructions and the outline
-Liberty                    timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-                           FF (0.77 V, 0 C)
-netlist                    final Verilog netlist, scan chains stitched
-SPEF                       parasitics extracted from the final layout
-SDC                        constraints for functional mode and for scan shift
-timing abstract            the bank's Liberty views, by which the top is timed
-pin order                  every port bit with its edge, layer and position along the edge,
-                           written from the placed database
-=========================  ======================================================================
+The bank rebuilt from scratch gives the same GDS as the bank sign-off layout,
+and the top sign-off read that GDS.
 
-The top's outline is rectilinear. Its DEF gives the L as the die area, and its
-LEF describes the L by an outline on the overlap layer inside the bounding
-box, so that the instruction TLB can be placed in the notch. The SRAMs are the
-kit's abstract macros, which have no layout of their own, so the GDS holds an
-empty cell for each SRAM type, to be replaced by the chip's memories.
 
-Each corner's Liberty view is written in a session of its own from an SDC that
-sets no driving cell on the clock ports. A driving cell there would be counted
-into every arc of the view.
+Outline and pins
+----------------
+
+The die area in the top's DEF is an L with its origin at the south-west
+corner. Its bounding box is 486 x 324 um, and the notch of 162 x 129.6 um
+stands at its north-east corner, from (324, 194.4) um to (486, 324) um, so the
+L covers 136,469 um2. The four banks fill the western two thirds as a 2 by 2
+array, and the east region below the notch holds the footprint table and the
+prefetcher.
+
+Every layer of the stack is used over the whole L. Signals route on M2 to M7
+(only M7 crosses the banks), and the supply grid has M8 and M9 to itself, so
+no layer is left for chip routes over the block.
+
+Signal pins lie on three edges, each interface in the arm of the channel that
+leads to it (x along the south and north edges, y along the west edge):
+
+=====================  ================================  =====  =====  ================  ======================
+interface              ports                             edge   pins   layers            span (um)
+=====================  ================================  =====  =====  ================  ======================
+fetch lookup           ``lookup_*``                      west   107    M4 (65), M6 (42)  y 132.9 to 169.0
+miss notification      ``miss_*``                        west   83     M4 (48), M6 (35)  y 136.0 to 144.3
+L2, prefetch and fill  ``pf_*``, ``fill_*``              south  606    M5 (358), M7      x 130.7 to 193.3
+                                                                       (248)
+core clock and reset   ``core_clk``, ``core_rst_n``      south  2      M5                x 134.7 and 162.8
+ring                   ``ring_*``                        north  20     M5 (12), M7 (8)   x 130.7 to 161.0
+scan                   ``scan_en``, ``scan_in``,         north  41     M5 (23), M7 (18)  x 131.2 to 193.3
+                       ``scan_out``
+=====================  ================================  =====  =====  ================  ======================
+
+That is 190 pins on the west edge, 608 on the south edge and 61 on the north
+edge, and the edges agree with the Teruelo-BTB interface, section Ports of the
+block. Every lookup and miss pin lies between y = 132.9 and 149.5 um except
+``lookup_resp_valid``, at 169.0 um. The east edge and the notch carry no pins.
+The position of every pin is in the pin order file of the hand-off views.
+
+
+Supply and bumps
+----------------
+
+The block has one supply domain, ``VDD`` and ``VSS``, shared by cells and
+SRAMs. The top's supply pins are its M9 straps. The chip provides C4 bumps on
+M9, 16 um pads on a 50 um grid for each rail, with the two rails interleaved
+at 25 um in a checkerboard. A bump feeds the four 1.6 um M9 straps under its
+pad. Pad centres, in the top's coordinates:
+
+=====  =====  =========================================  ===========================================
+rail   bumps  western part (full height)                 east region (below the notch)
+=====  =====  =========================================  ===========================================
+VDD    52     x 37.78 to 287.78, y 35.18 to 285.18 um,   x 337.78 to 487.78, y 35.18 to 185.18 um,
+              6 x 6                                      4 x 4
+VSS    61     x 12.78 to 312.78, y 10.18 to 310.18 um,   x 362.78 to 462.78, y 10.18 to 160.18 um,
+              7 x 7                                      3 x 4
+=====  =====  =========================================  ===========================================
+
+These bumps are the sources of the block's drop analysis. The top's sign-off
+configuration lists each bump as five points along each of its straps over
+the 16 um of the pad (980 points on VDD and 1,220 on VSS), written from the
+power grid stage's bump list. The drop outside the block, up to the bumps, is
+the chip's.
+
+The top sign-off takes power at TT (0.70 V, 25 C) on the testbench's workload
+run, so the currents below are that power over 0.70 V. Each rail carries the
+same current.
+
+===========================  ==========  ==========  ==================
+load                         power       current     run
+===========================  ==========  ==========  ==================
+whole block                  187.8 mW    268.3 mA    top sign-off
+each bank                    31.46 mW    44.9 mA     bank sign-off
+four banks                   125.9 mW    179.8 mA    bank sign-off
+top's nine SRAMs             50.0 mW     71.4 mA     top sign-off
+top's cells and clocks       12.0 mW     17.1 mA     top sign-off
+===========================  ==========  ==========  ==================
+
+On average that is 5.2 mA a VDD bump and 4.4 mA a VSS bump. The SRAM power is
+the specification's assumption, the activity comes from a run without cell
+delays (glitch power is left out), and no other corner was analysed, so the
+figures are estimates until the chip's memories replace the abstract ones.
+
+The static drop limit is 3% a rail from the bumps to every cell. It is split
+between the levels because their drops add (Teruelo-BTB plan, section Power):
+1% in a bank, from its M6 supply pins to its cells, and 2% in the top, from the
+bumps to the banks' supply pins and the top's own cells. The sign-off analysis
+is static, with ideal supplies at the bump points. Our own check ``make
+ir-levels`` adds the top's drop at each bank's pins to the bank's own drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 10 14
+
+   * - drop
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - bank, from its pins to its cells
+     - 0.35% (2.4 mV)
+     - 0.27% (1.9 mV)
+     - 1%
+     - bank sign-off
+   * - top, from the bumps to its cells and the banks' pins
+     - 1.78% (12.4 mV, at the staging SRAM ``u_staging.u_side2``)
+     - 1.85% (12.9 mV, at a hold buffer at (133.1, 9.7) um)
+     - 2%
+     - top sign-off
+   * - top and bank added at the banks' pins, worst bank
+     - 1.89% (13.2 mV, ``u_bank0``)
+     - 1.32% (9.3 mV, ``u_bank3``)
+     - 3% (21 mV)
+     - top own checks
 
 
 Clocks and resets
 -----------------
 
-=================  =====  ======================================================================
-port               edge   at the boundary
-=================  =====  ======================================================================
-``core_clk``       south  enters below the hub, feeds the top's tree and the banks' trees
-``ring_clk``       north  asynchronous to ``core_clk``, has its own tree
-``core_rst_n``     south  asynchronous, active low, synchronized inside
-``ring_rst_n``     north  asynchronous, active low, synchronized inside
-=================  =====  ======================================================================
+==================  =====  =====  =======  ===================  ====================================================
+port                edge   layer  x (um)   hold low for         at the boundary
+==================  =====  =====  =======  ===================  ====================================================
+``core_clk``        south  M5     162.83                        enters below the hub, feeds the top's tree and the
+                                                                banks' trees
+``ring_clk``        north  M5     161.00                        asynchronous to ``core_clk``, has its own tree
+``core_rst_n``      south  M5     134.70   64 ``core_clk`` and  asynchronous, active low, synchronized inside
+                                           6 ``ring_clk``
+                                           cycles
+``ring_rst_n``      north  M5     133.16   6 ``ring_clk`` and   asynchronous, active low, synchronized inside
+                                           16 ``core_clk``
+                                           cycles
+==================  =====  =====  =======  ===================  ====================================================
 
-The block makes no clock of its own. Its insertion delay is in its Liberty
-view, and the chip's clock tree is balanced against it, as the top balances
+The edges and layers are those of the top's DEF. The minimum lengths, the
+edges on which the block leaves reset and what a reset of one domain alone
+does are given in the Teruelo-BTB interface, section Resets. Two of its rules
+bind the chip. Both clocks must run while either reset is asserted, and the
+L2 must drop this block's outstanding requests and credits whenever
+``core_rst_n`` is asserted, because a core reset of the block is also a reset
+of its L2 interface.
+
+The block makes no clock of its own. Its Liberty views carry its insertion
+delay, and the chip's clock tree is balanced against it, as the top balances
 itself against the banks. In scan shift both clock pins run at the shift
 frequency from the tester.
 
-The minimum reset lengths, the edges on which the block leaves reset and what
-a reset of one domain alone does are given in the Teruelo-BTB interface,
-section Resets. Two of its rules bind the chip. Both clocks must run while
-either reset is asserted, and the L2 must drop this block's outstanding
-requests and credits whenever ``core_rst_n`` is asserted, because a core reset
-of the block is also a reset of its L2 interface.
+Insertion delay
+^^^^^^^^^^^^^^^
+
+The top sign-off gives the mean clock arrival at the block's registers, from
+the clock pin, as 408.6, 304.3 and 244.9 ps for ``core_clk`` at SS, TT and FF,
+and 322.3, 242.7 and 196.6 ps for ``ring_clk``. Our own check ``make
+clocks-top`` on the same extracted layout (top own checks) gives the spread
+and the banks' clock pins. The bank's own arrival is the mean from its clock
+pin to its registers, which the bank's abstract writes beside each Liberty
+view (5,821 ``core_clk`` and 64 ``ring_clk`` registers).
+
+============  ======  ===============================  ==================  ================
+clock         corner  top's registers, mean (range)    banks' clock pins   bank's own
+============  ======  ===============================  ==================  ================
+core_clk      SS      403.5 ps (381.1 to 424.9)        216.5 to 228.4 ps   199.3 ps
+core_clk      TT      299.5 ps (282.9 to 314.7)        159.8 to 171.8 ps   146.7 ps
+core_clk      FF      240.4 ps (226.3 to 254.8)        128.0 to 139.4 ps   117.8 ps
+ring_clk      SS      320.5 ps (314.7 to 322.5)        209.4 to 237.8 ps   101.3 ps
+ring_clk      TT      240.5 ps (237.7 to 241.9)        157.1 to 178.2 ps   74.7 ps
+ring_clk      FF      194.4 ps (193.2 to 195.5)        126.9 to 143.8 ps   59.5 ps
+============  ======  ===============================  ==================  ================
+
+The top puts one clock buffer in front of each bank's ``core_clk`` pin so that
+the banks' registers come level with its own. Timed flat with the banks'
+netlists, the banks' registers see ``core_clk`` 10.9 ps after the top's at SS
+(top own checks). The top sign-off reads a clock skew of 40.7 ps and a worst
+clock slew of 33.7 ps.
+
+
+Timing views and corners
+------------------------
+
+Every level is timed at three corners of the ASAP7 kit, each with its cell
+Liberty and extraction:
+
+======  =================  ==========  ====================================
+corner  conditions         RC          sign-off use
+======  =================  ==========  ====================================
+SS      0.63 V, 100 C      max         setup
+TT      0.70 V, 25 C       nominal     power, clock slew
+FF      0.77 V, 0 C        min         hold
+======  =================  ==========  ====================================
+
+The SDC adds 26 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation. The SRAMs have a typical view only, so their own delays are
+derated by 10% each way at every corner.
+
+Each corner's Liberty view is written in a session of its own with only that
+corner loaded, so that each view keeps its own clock-to-output arcs. The view
+is written from the routed database and its parasitics, with propagated clocks,
+from the functional SDC less its ``set_driving_cell`` lines, because a driving
+cell on the clock ports would be counted into every arc. The ECO's views are
+written the same way under the late kit update. The Liberty views describe
+functional mode. Scan shift is timed from the shift SDC.
+
+=========================  ================  ===============  ===============
+figure                     SS                TT               FF
+=========================  ================  ===============  ===============
+top, func setup slack      +10.3 ps          +101.4 ps        +153.2 ps
+top, func hold slack       +6.2 ps           +6.3 ps          +0.6 ps
+top, shift setup slack     +5.48 ns          +5.63 ns         +5.71 ns
+bank, func setup slack     +70.7 ps
+bank, func hold slack                                         +11.3 ps
+=========================  ================  ===============  ===============
+
+The top figures are the top sign-off's, and the bank's are the bank sign-off's.
+The top sign-off times the banks by their Liberty views. Our own flat timing
+of the top with the four banks' netlists and parasitics passes in both modes,
+with a worst setup slack of +3.9 ps at SS and hold slack of +1.2 ps at FF
+(top own checks).
 
 
 Port budgets
@@ -104,25 +289,23 @@ Every port is timed with a ``BUFx4_ASAP7_75t_L`` driving it and a 10 fF
 load. The chip should drive each input at least that strongly and load each
 output with no more.
 
+The port registers are measured against the mean arrival. The top sign-off
+puts the farthest of them 18.5 ps off it at SS, against 43.5 ps (5% of the
+period), and ``make clocks-top`` puts the farthest of the 867 ``core_clk``
+port registers +19.9 ps off it, against the plan's 30 ps (top own checks).
+
 The bank's port budgets stay inside the block. They come from the top's
-floorplan and are not set yet.
+floorplan and are set in the bank's sign-off configuration, with the same
+driver and load:
 
-
-Supply and bumps
-----------------
-
-The block has one supply domain, ``VDD`` and ``VSS``, shared by cells and
-SRAMs. The chip provides C4 bumps on M9 over the whole L, each rail's bumps
-50 um apart, and these bumps are where the block's drop analysis feeds its
-grid. The top's mesh is on M8 and M9 and reaches the banks' M6 supply pins.
-The block keeps its static drop within 3% a rail from the bumps to every
-cell, shared between the levels (Teruelo-BTB plan, section Power). The drop
-outside the block, up to the bumps, is the chip's.
-
-The SRAM power in the drop analysis is the specification's assumption, and
-the cell and clock power come from the testbench's workload run. The block's
-power figures are therefore estimates until the chip's memories replace the
-abstract ones.
+===============================================================  ========  ========
+bank ports                                                       input     output
+===============================================================  ========  ========
+``lookup_*``, ``core_rst_n``, ``scan_en``, chains 0 to 2         500 ps    500 ps
+``insert_*``                                                     200 ps    200 ps
+``ring_*``, chain 3                                              2 ns      2 ns
+every port, shift mode                                           4 ns      4 ns
+===============================================================  ========  ========
 
 
 Scan
@@ -131,28 +314,247 @@ Scan
 The block has full scan with ``scan_en``, ``scan_in`` and ``scan_out`` on the
 north edge. Twenty chains reach the top's ports, four of the top's own and
 four through each bank, numbered as the Teruelo-BTB interface, section Ports
-of the block, gives. A chain never mixes the two clocks. In shift, ``scan_en`` opens every clock gate and the
-reset inputs are held high. Chain lengths come from scan insertion and are
-reported with the netlist. The scan outputs are tied low in the RTL, so only
-the delivered netlist shifts.
+of the block, gives. A chain never mixes the two clocks. In shift, ``scan_en``
+opens every clock gate and the reset inputs are held high. The chains are
+stitched in placement order, and their lengths on the signed-off layouts are:
+
+===============================  =========  ============================
+chains                           clock      flip-flops in each
+===============================  =========  ============================
+0 to 2 (top)                     core_clk   4,009
+3 (top)                          ring_clk   78
+``4+4b`` to ``6+4b`` (bank b)    core_clk   1,938, 1,939 and 1,939
+``7+4b`` (bank b)                ring_clk   63
+===============================  =========  ============================
+
+Between the top's scan ports and a bank's scan pins there are only buffers,
+so a chain through a bank is exactly the bank's chain. The scan outputs are
+tied low in the RTL, so only the delivered netlist shifts.
+
+
+Banks
+-----
+
+The bank is 129.6 x 131.76 um (its DEF's die area). All 726 of its signal pins
+are on M3, along its south edge between x = 64.8 and 128.9 um of its own
+coordinates, the half nearest the hub. Its supply pins are M6 straps across
+the bank, which the top's grid reaches by via stacks. The bank routes up to
+M6, and the top crosses it on M7 only.
+
+The pins are on one layer because the top's floorplan can put only one of two
+layers on the top's tracks. With the bank's pins on M3 and M5 the router found
+no access point for any of the M5 pins, and M5 alone has room for only 667 of
+the 726 pins on the half edge, against 900 places on M3 (run record *Top level,
+clock tree to GDS*, section Bank pins on one layer).
+
+Each bank is mirrored so that its pin edge faces the horizontal channel, as
+the Teruelo-BTB plan, section Banks, lays out. The placements in the top's DEF
+(lower-left corner and DEF orientation):
+
+=============  ==========  ======================  ===========  =================
+instance       quadrant    lower-left (um)         orientation  pin edge
+=============  ==========  ======================  ===========  =================
+``u_bank0``    north-west  (1.08, 191.16)          N            south, east half
+``u_bank1``    north-east  (193.338, 191.16)       FN           south, west half
+``u_bank2``    south-west  (1.08, 1.08)            FS           north, east half
+``u_bank3``    south-east  (193.338, 1.08)         S            north, west half
+=============  ==========  ======================  ===========  =================
+
+N, FN, FS and S are R0, MY, MX and R180.
+
+
+Hand-off views
+--------------
+
+Every level is handed over twice, once for the base design and once for its
+ECO with the late kit update, each from its own database. ``make handoff``
+writes them under ``build/handoff/<design>/``, where the design is ``bank``,
+``top``, ``bank_eco`` or ``top_eco`` and the cell is ``teruelo_bank`` or
+``teruelo_btb``:
+
+=========================  ======================================  ======================================================
+view                       files                                   content
+=========================  ======================================  ======================================================
+database                   ``<cell>.odb``                          the routed layout database
+DEF                        ``<cell>.def``                          the same layout as DEF, with the L as die area
+GDS                        ``<cell>.gds``                          final layout, the bank's GDS inside the top's
+LEF                        ``<cell>.lef``                          abstract with pins, and obstructions over the L only
+Liberty                    ``<cell>_SS.lib``, ``<cell>_TT.lib``,   timing at SS, TT and FF, one session a corner
+                           ``<cell>_FF.lib``
+netlist                    ``<cell>.v``                            final Verilog netlist, scan chains stitched
+SPEF                       ``<cell>_SS.spef``,                     parasitics of the final layout, one file a corner
+                           ``<cell>_TT.spef``, ``<cell>_FF.spef``
+SDC                        ``<cell>_func.sdc``,                    constraints for functional mode and for scan shift,
+                           ``<cell>_shift.sdc``                    as the level's constraints
+pin order                  ``<cell>_pins.csv``                     every pin with its direction, edge, layer, position
+                                                                   and order along the edge
+checksums                  ``MANIFEST``                            MD5 of every file of the folder
+=========================  ======================================  ======================================================
+
+The LEF's size is the 486 x 324 um bounding box. Its obstructions cover the
+L alone, as two rectangles on each layer (0 to 486 um by 0 to 194.4 um, and 0
+to 324 um by 194.4 to 324 um), so that the notch stays free for the
+instruction TLB. The top's netlist and GDS instantiate ``teruelo_bank``, whose views are those
+of ``bank`` (or ``bank_eco`` for ``top_eco``). The SRAMs are the kit's
+abstract macros, which have no layout of their own, so the GDS holds an empty
+cell for each SRAM type, to be replaced by the chip's memories.
+
+The base design is extracted with the kit's one set of rules, which serves
+every corner, so its three SPEF files are the same. The ECO's are the same
+file too, extracted with the late kit update's rules. The SDC files find the registers'
+mean clock arrival with the sign-off installation's SDC helper, so a timer
+that reads them needs that helper as well.
+
+The pin order file has the columns ``pin``, ``direction``, ``edge``,
+``layer``, ``x_um``, ``y_um`` and ``order``. It is written from the final DEF.
+A pin's position is the centre of its shape, and the order counts from south
+to north on the west and east edges and from west to east on the south and
+north edges. The supply pins are listed with the edge ``area``. The file
+writer fails if a signal pin lies more than 1 um off the outline.
+
+Nothing generated is committed. Make builds every view from a clean
+checkout, from the RTL through both levels and their ECOs.
 
 
 Late kit update
 ---------------
 
 The late kit update is taken by ECO at both levels, on the frozen base
-databases. It moves no macro, port or bank boundary, so the outline, the LEF
-pins, the pin order and the SDC stay those of the base design. The GDS,
-netlist, SPEF and Liberty change and are delivered again as the ECO's set. No instance
-of a banned cell is left in it.
+databases. Its banned cells and raised wire capacitance are given in the
+Teruelo-BTB interface, section Late kit update. The ECO moves no macro, port
+or bank boundary, so the outline, the LEF pins, the pin order and the SDC stay
+those of the base design. The GDS, netlist, SPEF and Liberty change and are
+delivered again as the ECO's set.
+
+The bank's ECO
+^^^^^^^^^^^^^^
+
+The bank's ECO starts from the bank sign-off layout. It swaps each banned
+cell in place for an allowed cell of the same footprint, splits each
+four-input AND-OR and OR-AND cell into its inverting gate and an inverter,
+upsizes to ``BUFx3`` the former ``BUFx2`` that then miss setup, legalizes
+only the new and resized cells with every other cell locked, repairs only the
+ends that miss, and routes only the touched nets again. The bank ECO sign-off
+passes under the update's Liberty and extraction rules, and so does its
+check that the ports, pins, outline, logic, clock tree and placement are kept
+(with the moved cells listed as exceptions):
+
+===============================  ===========  ===========
+figure                           before       after
+===============================  ===========  ===========
+banned instances                 6,607        0
+setup slack, func SS             +70.7 ps     +25.0 ps
+hold slack, func FF              +11.3 ps     +12.8 ps
+static drop                      0.35%        0.37%
+power, workload at TT            31.46 mW     31.49 mW
+cells swapped in place                        4,973
+cells split (inverters added)                 1,634
+cells resized / moved                         6,607 / 71
+nets routed again                             7,326
+router violations, DRC                        0, 0
+===============================  ===========  ===========
+
+The 71 cells moved are upsized buffers, each moved by the legalizer to the
+nearest free site. The bank's mean clock arrival after the ECO is 206.6,
+152.0 and 121.8 ps for ``core_clk`` at SS, TT and FF, and 102.3, 75.4 and
+60.1 ps for ``ring_clk``, 7.3 ps later than the base bank's for ``core_clk``
+at SS.
+
+The top's ECO
+^^^^^^^^^^^^^
+
+The top's ECO runs the same stage on the top sign-off layout, with the banks'
+views from the bank's ECO. Most of its banned cells are ``BUFx2`` of setup
+and slew repair on long wires, so these take ``BUFx3`` in a free site beside
+them where there is one, rather than the slower hold-buffer footprint. Nets
+that the ECO's route sent round the congestion are routed again from new
+global routes, and what still misses is mended by cells of the same
+footprint. The top ECO sign-off passes under the update's Liberty and
+extraction rules:
+
+===============================  ===========  ===========
+figure                           before       after
+===============================  ===========  ===========
+banned instances                 19,032       0
+setup slack, func SS             +10.3 ps     +17.3 ps
+hold slack, func FF              +0.6 ps      +2.6 ps
+port register skew, SS           18.5 ps      23.9 ps
+static drop, VDD / VSS           1.78/1.85%   1.76/1.85%
+power, workload at TT            187.8 mW     188.6 mW
+cells swapped in place                        17,884
+buffers grown into a free site                6,629
+cells split (inverters added)                 1,148
+cells added / resized / moved                 1,813 / 19,219 / 3,953
+nets routed again                             14,674
+router violations, DRC                        0, 0
+===============================  ===========  ===========
+
+The "before" column is the top sign-off run, timed with the kit's own
+Liberty and rules. The 3,953 moved cells are listed as exceptions of the
+frozen placement in the top's ECO configuration. They moved one site at
+most, except 574 buffers that the legalizer placed where it found room.
 
 
-What is not yet produced
-------------------------
+Open items and limits
+---------------------
 
-Nothing in this document has been built yet. None of the views above exists
-for either level or either database, and no pin order, chain length,
-insertion delay or power figure has been measured. The bank's port budgets
-are not set, and the way the top's LEF marks the notch has not been tried in
-a chip-level placement. These views will be built by make from a clean
-checkout once the flow is in place.
+The sign-off's pending list holds what is still open against a limit, each
+row with its figure. The other items are limits of the delivered views and
+work that was not done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - item
+     - figure or state
+     - from
+   * - squares without logic in the top's arms (design review row DR-11)
+     - 39.7 um in the north arm, 42.8 um in the horizontal channel's west arm
+       and 28.6 um in its east arm, against 12 um. Every arm holds logic, but
+       the arms are not filled with it.
+     - pending list, row ``check-gaps-top``
+   * - SRAMs
+     - the kit's abstract ``fakeram`` macros, with empty cells in the GDS,
+       typical-only timing views derated by 10% and power as the
+       specification assumes it
+     - top sign-off
+   * - power and drop
+     - at TT only, on one workload, without glitch power and with the SRAM
+       power assumed
+     - top sign-off
+   * - drop of the two levels together
+     - ``make ir-levels`` reads the top's drop at one node per bank, the
+       centre of its pins
+     - top own checks
+   * - easternmost VDD bump column
+     - pads centred at x = 487.78 um, 1.78 um beyond the east edge. Only the
+       westmost of each pad's four straps lies inside the die, and only that
+       strap is fed in the drop analysis.
+     - bump list of the top's grid
+   * - scan chains
+     - stitched in placement order, not reordered along the clock tree's
+       leaves
+     - top sign-off record
+   * - hand-off views
+     - built by ``make handoff`` for all four designs. The top's LEF keeps
+       the notch free of obstructions, but the notch has not been tried in a
+       chip-level placement.
+     - hand-off views
+   * - whole ``make signoff``
+     - not run as one command from a clean checkout. Its parts were run
+       separately: the four sign-offs (``--release``) and our own checks on
+       both designs
+     - release record
+   * - flat timing under the update
+     - the flat check of both levels reads the kit's own Liberty and rules,
+       so it was run on the base design only
+     - top own checks
+   * - SDC helper
+     - the delivered SDC files source the sign-off installation's helper
+       for the registers' mean clock arrival
+     - hand-off views
+   * - top flow
+     - no hold margin below 15 ps was tried, and long nets over the banks got
+       no planned routes
+     - top sign-off record

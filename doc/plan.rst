@@ -554,10 +554,12 @@ ECO, and our own scripts pass. Until then every miss stands in
 ``signoff/pending`` with its figure.
 
 Both levels are built from RTL to GDS by ``make bank`` and ``make top``, and
-``make signoff`` runs the sign-off command on both levels and then our own
-checks. The bank signs off. The top's open items, each with its figure, are
-in ``signoff/pending`` and in the runs' records. Open at the time of writing:
+taken through the late kit update by ``make eco-bank`` and ``make eco-top``.
+``make signoff`` runs the sign-off command on the bank, the top, the bank's
+ECO and the top's ECO in that order, and then our own checks on both
+designs. All four give SIGNOFF PASS. Open at the time of writing, in
+``signoff/pending`` with its figure:
 
-* the top's static drop against its 2% share
-* the port registers' 30 ps bound at the top, which the flow misses at SS
-* the late kit update and its ECO at both levels
+* plain channels at most 12 um (design review row DR-11): the routed top
+  has squares without logic of 39.7 um in the north arm and 42.8 um in the
+  horizontal channel's west arm
