@@ -85,7 +85,7 @@ $(top_dir)/route.odb: $(top_dir)/route.stamp $(top_dir)/cts.odb
 	$(call layout_stage,top,route)
 
 $(top_dir)/finish.stamp: FORCE
-	$(call stamp,$(top_dir)/route.odb flow/top_finish.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
+	$(call stamp,$(top_dir)/route.odb flow/top_finish.tcl flow/top_spares.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/finish.odb: $(top_dir)/finish.stamp $(top_dir)/route.odb
 	$(call layout_stage,top,top_finish)

@@ -2,7 +2,7 @@
 # Repair on global routes keeps a margin, yet a few input paths of the ring
 # lost up to 17 ps more once routed. Only the ends that miss hold get a
 # buffer, the other cells stay locked, and only the nets of the new buffers
-# are routed again.
+# are routed again, with the tie nets of the spare gates.
 
 source [file dirname [info script]]/common.tcl
 
@@ -48,6 +48,7 @@ dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+source $flow_dir/top_spares.tcl
 global_route -end_incremental
 
 detailed_route -output_drc $build_dir/reports/finish_drc.rpt -verbose 1
@@ -61,6 +62,8 @@ read_spef $build_dir/finish.spef
 report_stage finish
 set summary [open $build_dir/reports/finish_summary.txt a]
 puts $summary "hold_buffers [llength $new_cells]"
+puts $summary "spare_gates $spares"
+puts $summary "spare_lattice_points_with_logic $skipped"
 puts $summary "router_violations $drc_count"
 close $summary
 
