@@ -528,9 +528,16 @@ proc window_nets {report margin_um} {
   set text [read $handle]
   close $handle
   set windows {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+  # The router writes "bbox = ( x0, y0 ) - ( x1, y1 )", with spaces inside
+  # the brackets.
+  set number {\s*([-\d.]+)\s*}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number,$number\\) - \\($number,$number\\)" $text] {
     lappend windows [list [expr {round($x0 * $scale) - $margin}] [expr {round($y0 * $scale) - $margin}] \
       [expr {round($x1 * $scale) + $margin}] [expr {round($y1 * $scale) + $margin}]]
+  }
+  set violations [regexp -all -line {^violation type} $text]
+  if {[llength $windows] != $violations} {
+    error "$report: [llength $windows] boxes read for $violations violations"
   }
   set nets {}
   set shape [odb::dbShape]
