@@ -374,32 +374,37 @@ check-power-sources: $(BUILD_ROOT)/top/pdn.odb
 # Sign-off of the closed design and of its ECO at both levels: every layout
 # built, the sign-off command on each configuration, the bank ahead of the
 # top, and our own checks on both designs. Every step runs, and the target
-# fails if any of them failed.
-SIGNOFF_JOBS ?= 8
+# fails if any of them failed. A sign-off run takes its own cores beside the
+# layout runs that do not feed it, one sign-off at a time: the bank's while
+# the top and the bank's ECO are built, the bank ECO's while the top's ECO
+# is built, and the top ECO's beside our checks on the closed design.
+SIGNOFF_CPUS ?= 8-14
+SIGNOFF_JOBS ?= 7
 signoff_configs := bank top bank_eco top_eco
 signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels check-gaps-top
-eco_signoff_steps := check-frozen-except checks ir-levels check-gaps-top
+eco_signoff_steps := check-frozen-except checks check-gaps-top
 eco_check_vars = CHECK_BANK_DIR=$(BUILD_ROOT)/bank_eco CHECK_TOP_DIR=$(BUILD_ROOT)/top_eco check_dir=$(BUILD_ROOT)/checks_eco \
   IR_TOP_RUN=$(BUILD_ROOT)/signoff/top_eco IR_BANK_RUN=$(BUILD_ROOT)/signoff/bank_eco IR_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def \
   IR_BANK_LEF=$(BUILD_ROOT)/bank_eco/abstract/teruelo_bank.lef GAPS_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def
 
 signoff:
-	$(MAKE) bank top eco-bank eco-top
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@failed=""; \
-	for config in $(signoff_configs); do \
-	  echo "[signoff] $$config"; \
-	  $(PIN_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record > $(BUILD_ROOT)/signoff/$$config.log 2>&1; \
-	  grep -E "^(FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$config.log; \
-	  grep -q "^SIGNOFF PASS" $(BUILD_ROOT)/signoff/$$config.log || failed="$$failed signoff-$$config"; \
-	done; \
-	for step in $(signoff_steps); do \
-	  echo "[signoff] $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	for step in $(eco_signoff_steps); do \
-	  echo "[signoff] eco $$step"; \
-	  $(MAKE) --no-print-directory $(eco_check_vars) $$step || failed="$$failed eco-$$step"; \
-	done; \
+	start() { echo "[signoff] $$1"; taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --record \
+	  > $(BUILD_ROOT)/signoff/$$1.log 2>&1 & run=$$!; }; \
+	finish() { wait $$run; grep -E "^(FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$1.log; \
+	  grep -q "^SIGNOFF PASS" $(BUILD_ROOT)/signoff/$$1.log || failed="$$failed signoff-$$1"; }; \
+	build() { $(MAKE) --no-print-directory "$$@" || { wait; echo "make signoff: failed to build $$*"; exit 1; }; }; \
+	check() { label=$$1; shift; echo "[signoff] $$label"; \
+	  $(MAKE) --no-print-directory CHECK_CPUS=$(CPUS) "$$@" || failed="$$failed $$label"; }; \
+	build bank; \
+	start bank; build top eco-bank; finish bank; \
+	start bank_eco; build eco-top; finish bank_eco; \
+	start top; finish top; \
+	start top_eco; \
+	for step in $(signoff_steps); do check $$step $$step; done; \
+	for step in $(eco_signoff_steps); do check eco-$$step $(eco_check_vars) $$step; done; \
+	finish top_eco; \
+	check eco-ir-levels $(eco_check_vars) ir-levels; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
