@@ -12,3 +12,8 @@ gaps_lefs = $(kit_dir)/lef/asap7_tech_1x_201209.lef $(kit_cell_lefs) \
 
 check-gaps-top:
 	python3 scripts/check_gaps.py --def $(GAPS_TOP_DEF) $(addprefix --lef ,$(gaps_lefs)) --limit $(GAPS_LIMIT)
+
+# Picture of the logic cells and macros, spare gates marked
+.PHONY: cells-image-top
+cells-image-top:
+	python3 scripts/cells_image.py --def $(GAPS_TOP_DEF) $(addprefix --lef ,$(gaps_lefs)) --out $(dir $(GAPS_TOP_DEF))final_cells.png
