@@ -10,6 +10,9 @@ PNR_TOOL = laypnr
 SYNTH = $(PIN_CPUS) $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PIN_CPUS) $(PNR_TOOL) -exit
 
+# Router steps that the flow scripts call where they exist
+PNR_HOOKS = tools/pnr_hooks.tcl
+
 # What a stage's stamp records of the tools: the thread count changes the
 # results, the CPUs they are pinned to do not.
 SYNTH_STAMP = $(SYNTH_TOOL) tools/synth.tcl $(THREADS)
