@@ -14,7 +14,7 @@ define eco_run
 	@mkdir -p $(BUILD_ROOT)/$(1)_eco/logs $(BUILD_ROOT)/$(1)_eco/reports
 	@echo "[$(1) eco] $(2) $(3)"
 	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco START_DIR=$(BUILD_ROOT)/$(1) KIT_UPDATE_DIR=$(eco_update_dir) \
-	  BANK_ABSTRACT_DIR=$(bank_eco_abstract) THREADS=$(THREADS) VIEW=$(3) \
+	  BANK_ABSTRACT_DIR=$(bank_eco_abstract) THREADS=$(THREADS) VIEW=$(3) PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
 	  $(PNR) flow/$(2).tcl > $(BUILD_ROOT)/$(1)_eco/logs/$(2)$(if $(3),_$(3)).log 2>&1 \
 	  || { tail -30 $(BUILD_ROOT)/$(1)_eco/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 endef
@@ -27,7 +27,7 @@ $(1)_eco_dir := $(BUILD_ROOT)/$(1)_eco
 # level's own stages.
 $$($(1)_eco_dir)/eco.stamp: FORCE
 	$$(call stamp,$(BUILD_ROOT)/$(1)/final.odb $(eco_update_dir)/kit_update.tcl $(eco_update_dir)/banned.txt \
-	  $(eco_scripts) flow/$(1).tcl $(wildcard flow/eco_$(1).tcl) $(flow_common) $(2) $(3),$$(PNR_STAMP))
+	  $(eco_scripts) $(PNR_HOOKS) flow/$(1).tcl $(wildcard flow/eco_$(1).tcl) $(flow_common) $(2) $(3),$$(PNR_STAMP))
 
 $$($(1)_eco_dir)/final.odb: $$($(1)_eco_dir)/eco.stamp $(eco_update_ready) $(3)
 	$$(call eco_run,$(1),eco)

@@ -38,10 +38,15 @@ set eco_detour_ratio 0
 # Hold slack that the mending after the route aims for, at the ends that miss
 # it
 set eco_mend_hold_margin 0
+# After the first round, the router's own repair of the routed layout, where
+# the router has one, in place of routing detoured nets again (off: the
+# bank's ECO)
+set eco_routed_repair 0
 set eco_route_options {}
 # A level may aim its repair further on. Its own file is read last.
 if {[file exists $flow_dir/eco_$level.tcl]} { source $flow_dir/eco_$level.tcl }
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_cell_moves -skip_placing_again}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
 
 set figures [open $build_dir/reports/eco_figures.txt w]
 proc record {key value} {
@@ -148,10 +153,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[timing_met]} break
   }
 
-  # Long detours of the route, on paths that miss setup or on nets that
-  # miss their slew or load limit, are routed again from new global routes
-  # ahead of the other nets.
-  if {$eco_detour_ratio > 0} {
+  # The router's repair of the routed layout takes back any round that
+  # leaves violations. Without it, long detours of the route, on paths that
+  # miss setup or on nets that miss their slew or load limit, are routed
+  # again from new global routes ahead of the other nets.
+  if {$eco_routed_repair && [info commands routed_repair] ne ""} {
+    remove_fillers
+    set round_snapshot [placement_snapshot]
+    routed_repair 0 $eco_mend_hold_margin
+    record cells_changed_routed_repair_$round [llength [concat {*}[dict values [compare_snapshot $round_snapshot]]]]
+    extract_and_time routed_repair_$round
+    if {[timing_met]} break
+  } elseif {$eco_detour_ratio > 0} {
     set detoured [detoured_nets $eco_detour_ratio]
     record detoured_nets_$round [llength $detoured]
     if {[llength $detoured]} {

@@ -520,25 +520,29 @@ proc violation_nets {report} {
 }
 
 # Signal nets with wire inside a margin around any violation of a report,
-# clock nets aside
+# clock nets aside. An open at a pin takes no window: the wires round the
+# 19 opens that one route left were those of 1,304 nets, or 560 on the
+# pin's layers and those next to it, and routed again they left thousands
+# of violations.
 proc window_nets {report margin_um} {
-  set margin [expr {round($margin_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $scale)}]
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set windows {}
-  # The router writes "bbox = ( x0, y0 ) - ( x1, y1 )", with spaces inside
-  # the brackets.
+  # The router writes an open's box with spaces inside the brackets.
   set number {\s*([-\d.]+)\s*}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number,$number\\) - \\($number,$number\\)" $text] {
+  set pattern "violation type: (\[^\n\]+)\n\[^\n\]*\n\\s*bbox = \\($number,$number\\) - \\($number,$number\\)"
+  set windows {}
+  set read 0
+  foreach {match type x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    incr read
+    if {[string trim $type] eq "Open"} continue
     lappend windows [list [expr {round($x0 * $scale) - $margin}] [expr {round($y0 * $scale) - $margin}] \
       [expr {round($x1 * $scale) + $margin}] [expr {round($y1 * $scale) + $margin}]]
   }
   set violations [regexp -all -line {^violation type} $text]
-  if {[llength $windows] != $violations} {
-    error "$report: [llength $windows] boxes read for $violations violations"
-  }
+  if {$read != $violations} { error "$report: $read boxes read for $violations violations" }
   set nets {}
   set shape [odb::dbShape]
   foreach net [[block] getNets] {

@@ -21,6 +21,13 @@ set eco_route_give_up 20000
 # it took 68.6 um.
 set eco_detour_ratio 1.5
 
+# On the base layout with spare gates, the detoured nets' new global routes
+# missed pins, and all 19 nets were left open at one pin each, whatever the
+# seed, the order or the tracks. The router's own repair of the routed
+# layout took round 1's -80.1 ps and 25 slew misses to +1.1 ps and none,
+# with no router violation, so it runs in place of the detours.
+set eco_routed_repair 1
+
 # Sign-off's fast corner extracts at minimum RC and found one ring input 1.1
 # ps worse for hold than the stage's timer (-0.8 against +0.3 ps), so the
 # mending gives ends within 3 ps a hold buffer.
