@@ -162,6 +162,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set round_snapshot [placement_snapshot]
     routed_repair 0 $eco_mend_hold_margin
     record cells_changed_routed_repair_$round [llength [concat {*}[dict values [compare_snapshot $round_snapshot]]]]
+    # The repair moves and resizes buffers grown in place as well. Those
+    # keep the place it gave them, since a later legalization that put them
+    # back where they grew overlapped 9 cells.
+    foreach name [dict keys $grown_in_place] {
+      set inst [[block] findInst $name]
+      lassign [dict get $grown_in_place $name] x y width
+      if {$inst eq "NULL" || [$inst getLocation] ne [list $x $y] || [[$inst getMaster] getWidth] != $width} {
+        dict unset grown_in_place $name
+      }
+    }
     extract_and_time routed_repair_$round
     if {[timing_met]} break
   } elseif {$eco_detour_ratio > 0} {
