@@ -25,10 +25,15 @@ def read_changes(path):
     return sorted(set(moved))
 
 
+def toml_string(text):
+    """A basic TOML string; DEF names escape their brackets with backslashes."""
+    return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
 def block_text(names):
     lines = [BEGIN, "except = ["]
     for start in range(0, len(names), 6):
-        lines.append("  " + ", ".join(f'"{name}"' for name in names[start:start + 6]) + ",")
+        lines.append("  " + ", ".join(toml_string(name) for name in names[start:start + 6]) + ",")
     lines.append("]")
     lines.append(END)
     return "\n".join(lines) + "\n"
