@@ -177,3 +177,15 @@ ps at FF, 188.57 mW. With the reason of the exceptions written into the
 configuration, ``--only frozen`` passed (8 of 8 items, 3,953 changes
 allowed), and the release run follows in *Release 1.0: sign-off of the
 closed design and its ECO*.
+
+Correction
+----------
+
+The window rip-up of attempt 7 read only violation boxes written as
+``(x, y)``. The router writes an open at a pin as ``( x, y )``, with spaces,
+so for opens no window was found and each further call routed only the
+nets named in them. Shorts and spacing violations, which the closures of
+attempts 7 to 10 met, were read. The fault was found when the ECO of a later
+base layout stopped on 19 opens at pins that four calls on the same nets
+could not clear; it is described, with the fix, in *The top's ECO on the
+spare-gate layout*.

@@ -26,3 +26,13 @@ top_eco_6,top,route,,,,0,29,155719.1,runs/eco_2.rst
 top_eco_7,top,route,-0.089,,0.000,0,6111,155719.1,runs/eco_2.rst
 top_eco_8,top,route,-0.008,,0.000,0,10874,155719.1,runs/eco_2.rst
 top_eco_9,top,eco,0.002,0.000,0.000,0,0,155719.1,runs/eco_2.rst
+top_layout_8,top,gds,0.000,0.000,0.001,0,0,155719.1,runs/top_spares.rst
+top_signoff_6,top,signoff,0.000,0.000,0.001,0,0,155719.1,runs/top_spares.rst
+top_eco_10,top,route,,,,0,19,155719.1,runs/eco_3.rst
+top_eco_11,top,route,,,,0,7513,155719.1,runs/eco_3.rst
+top_eco_12,top,route,,,,0,6948,155719.1,runs/eco_3.rst
+top_eco_13,top,route,,,,0,19,155719.1,runs/eco_3.rst
+top_eco_14,top,route,,,,0,25,155719.1,runs/eco_3.rst
+top_eco_15,top,legalize,0.000,0.000,0.004,0,,155719.1,runs/eco_3.rst
+top_eco_16,top,eco,0.000,0.000,0.004,0,0,155719.1,runs/eco_3.rst
+top_eco_signoff_3,top,signoff,0.000,0.000,0.003,0,0,155719.1,runs/eco_3.rst

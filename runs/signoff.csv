@@ -46,16 +46,16 @@ top,timed_endpoints,56612
 top,wire_length_um,913283
 top_eco,bench_fill_lines_per_kcycle,1000
 top_eco,bench_lookup_latency_cycles,7
-top_eco,cell_area_um2,8789.1
+top_eco,cell_area_um2,8832.96
 top_eco,core_area_um2,155719
 top_eco,die_area_um2,157464
 top_eco,excepted_endpoints,1244
 top_eco,exceptions,15
-top_eco,hold_slack_ns,0.002626
+top_eco,hold_slack_ns,0.002616
 top_eco,max_delays_ns,10.8695
 top_eco,period_ns,0.8695
-top_eco,power_mw,188.573
-top_eco,setup_slack_ns,0.017307
+top_eco,power_mw,188.597
+top_eco,setup_slack_ns,0.007633
 top_eco,synth_cells,28753
 top_eco,timed_endpoints,56612
-top_eco,wire_length_um,918125
+top_eco,wire_length_um,919062
