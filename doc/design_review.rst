@@ -14,9 +14,9 @@ plan left both to the specification.
 The status column gives each row's state after the third top sign-off
 (SIGNOFF PASS, recorded with its closure runs in the third top layout
 record) and the sign-off of the top's late kit update ECO (second ECO
-record), and names the run or check it rests on. DR-11 is the one open row:
-every arm holds logic, but the routed top still has squares without logic
-far over 12 um in the north arm and the horizontal channel.
+record), and names the run or check it rests on. DR-11 was closed later by
+spare gates over the arms (record of the spare gates), with the top and its
+ECO signed off again (record of the top's ECO on the spare-gate layout).
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ far over 12 um in the north arm and the horizontal channel.
        most.
      - floorplan check after placement (fails any top-level strip without
        logic wider than 12 um)
-     - open: ``make check-gaps-top`` on the routed top finds 39.7 um without logic in the north arm and 42.8 um in the horizontal channel's west arm, and the same on the top's ECO; no fix was tried
+     - holds: ``make check-gaps-top`` finds at most 9.5 um without logic in the arms and channels of the routed top (was 42.8 um), and 9.45 um on the top's ECO, with 172 spare gates on an 8.64 um lattice where the top's own logic leaves the arms empty (spare gate record)
    * - DR-12
      - output ports were launched far from their pins
      - ``pf_*`` and ``fill_credit`` launched from the hub, 150 um from the

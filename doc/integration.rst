@@ -466,33 +466,35 @@ The top's ECO
 The top's ECO runs the same stage on the top sign-off layout, with the banks'
 views from the bank's ECO. Most of its banned cells are ``BUFx2`` of setup
 and slew repair on long wires, so these take ``BUFx3`` in a free site beside
-them where there is one, rather than the slower hold-buffer footprint. Nets
-that the ECO's route sent round the congestion are routed again from new
-global routes, and what still misses is mended by cells of the same
-footprint. The top ECO sign-off passes under the update's Liberty and
-extraction rules:
+them where there is one, rather than the slower hold-buffer footprint. After
+the first round, the router's own repair of the routed layout mends what
+the route lost, taking back any round that leaves a router violation, and
+what still misses is mended by cells of the same footprint. The top ECO
+sign-off passes under the update's Liberty and extraction rules:
 
 ===============================  ===========  ===========
 figure                           before       after
 ===============================  ===========  ===========
 banned instances                 19,032       0
-setup slack, func SS             +10.3 ps     +17.3 ps
+setup slack, func SS             +10.3 ps     +7.6 ps
 hold slack, func FF              +0.6 ps      +2.6 ps
-port register skew, SS           18.5 ps      23.9 ps
+port register skew, SS           18.5 ps      24.2 ps
 static drop, VDD / VSS           1.78/1.85%   1.76/1.85%
 power, workload at TT            187.8 mW     188.6 mW
 cells swapped in place                        17,884
 buffers grown into a free site                6,629
 cells split (inverters added)                 1,148
-cells added / resized / moved                 1,813 / 19,219 / 3,953
-nets routed again                             14,674
+cells added / resized / moved                 2,017 / 19,227 / 4,062
+nets routed again                             14,499 and those of the routed repair
 router violations, DRC                        0, 0
 ===============================  ===========  ===========
 
 The "before" column is the top sign-off run, timed with the kit's own
-Liberty and rules. The 3,953 moved cells are listed as exceptions of the
-frozen placement in the top's ECO configuration. They moved one site at
-most, except 574 buffers that the legalizer placed where it found room.
+Liberty and rules, on the layout with spare gates. The 4,062 moved cells are
+listed as exceptions of the frozen placement in the top's ECO configuration.
+Most moved one site; 574 buffers were placed by the legalizer where it found
+room, and the routed repair moved 130 cells. The 172 spare gates stay where
+they are, fixed, for a later metal ECO.
 
 
 Open items and limits
@@ -509,11 +511,6 @@ work that was not done.
    * - item
      - figure or state
      - from
-   * - squares without logic in the top's arms (design review row DR-11)
-     - 39.7 um in the north arm, 42.8 um in the horizontal channel's west arm
-       and 28.6 um in its east arm, against 12 um. Every arm holds logic, but
-       the arms are not filled with it.
-     - pending list, row ``check-gaps-top``
    * - SRAMs
      - the kit's abstract ``fakeram`` macros, with empty cells in the GDS,
        typical-only timing views derated by 10% and power as the

@@ -331,10 +331,11 @@ it, near the hub, along the banks' pin edges and at the south edge. The rest
 of each arm takes ECO spare gates on a lattice of 8.64 um, laid down on the
 routed top before fill. A lattice point gets a spare gate (NAND2, NOR2, INV
 or BUF in turn, its inputs on a tie-low cell beside it) unless logic or a
-macro lies within 1.08 um of it, so every point has logic close by and no
-square without logic can reach 12 um. The spares are fixed and marked
-dont-touch, and only their tie nets are routed, so the routed top keeps its
-wires and timing. The ECO flow leaves them in place.
+macro lies within 1.08 um of it. Every point then has logic close by, which
+bounds a square without logic to about 10.8 um; the routed top measures
+9.5 um and its ECO 9.45 um. The spares are fixed and marked dont-touch, and
+only their tie nets are routed, so the routed top keeps its wires and
+timing. The ECO leaves them in place.
 
 .. list-table::
    :header-rows: 1
