@@ -74,10 +74,10 @@ Open, each written down with its reason:
 
 - The tops' runs since release 1.0 were made without `--release`, so no new
   release is tagged.
-- `make signoff` was not run as one command from a clean checkout. It now
-  runs each sign-off beside the layout runs that do not feed it, but the four
-  sign-offs still take about three hours, and the top's ECO had to be
-  redone first. Its parts were run separately on the same layouts: the
+- `make signoff` was not run as one command from a clean checkout. Its
+  recipe now runs each sign-off beside the layout runs that do not feed it,
+  and that recipe has not been run yet either; the four sign-offs still take
+  about three hours, and the top's ECO had to be redone first. Its parts were run separately on the same layouts: the
   sign-offs named above and our own checks on both designs.
 - Flat timing across the levels (`make flat-timing`) reads the kit's own
   Liberty and RC, so it was not run on the ECO layouts; sign-off times the
