@@ -22,6 +22,7 @@ write_netlist = ODB=$(1) NETLIST=$(2) $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit script
 # Flat timing of the top and its banks, one mode and corner a run, with its
 # inputs in the FLAT_* variables of the environment
 FLAT_STA = $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/flat_timing.tcl
+CLOCK_REPORT = $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/top_clock_report.tcl
 
 # Equivalence. The synthesis of tools/synth.tcl is run again with its inner
 # stages kept as hints; it writes the same netlist as the flow's.
