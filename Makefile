@@ -314,6 +314,8 @@ FLAT_BANK_NETLIST ?= $(BUILD_ROOT)/bank/final.v
 FLAT_BANK_SPEF ?= $(BUILD_ROOT)/bank/final.spef
 FLAT_FUNC_SDC ?= constraints/teruelo_btb_func.sdc
 FLAT_SHIFT_SDC ?= constraints/teruelo_btb_shift.sdc
+# the late kit update's views, for the layouts after the ECO
+FLAT_KIT_UPDATE_DIR ?=
 
 flat_runs := func_slow func_fast shift_slow shift_fast
 
@@ -322,7 +324,7 @@ flat-timing:
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  sdc=$(FLAT_FUNC_SDC); [ $$mode = func ] || sdc=$(FLAT_SHIFT_SDC); \
 	  rm -rf $(check_dir)/flat/$$run && mkdir -p $(check_dir)/flat/$$run; \
-	  LEVEL=top BUILD_DIR=$(check_dir)/flat/$$run BANK_ABSTRACT_DIR=$(abspath $(BUILD_ROOT))/bank/abstract THREADS=$(CHECK_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
+	  LEVEL=top BUILD_DIR=$(check_dir)/flat/$$run BANK_ABSTRACT_DIR=$(abspath $(BUILD_ROOT))/bank/abstract THREADS=$(CHECK_THREADS) KIT_UPDATE_DIR=$(FLAT_KIT_UPDATE_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
 	    $(FLAT_STA) > $(check_dir)/flat/$$run/flat_timing.log 2>&1 || failed=1; \
@@ -382,10 +384,13 @@ SIGNOFF_CPUS ?= 8-14
 SIGNOFF_JOBS ?= 7
 signoff_configs := bank top bank_eco top_eco
 signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels check-gaps-top
-eco_signoff_steps := check-frozen-except checks check-gaps-top
+eco_signoff_steps := check-frozen-except checks check-gaps-top flat-timing
 eco_check_vars = CHECK_BANK_DIR=$(BUILD_ROOT)/bank_eco CHECK_TOP_DIR=$(BUILD_ROOT)/top_eco check_dir=$(BUILD_ROOT)/checks_eco \
   IR_TOP_RUN=$(BUILD_ROOT)/signoff/top_eco IR_BANK_RUN=$(BUILD_ROOT)/signoff/bank_eco IR_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def \
-  IR_BANK_LEF=$(BUILD_ROOT)/bank_eco/abstract/teruelo_bank.lef GAPS_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def
+  IR_BANK_LEF=$(BUILD_ROOT)/bank_eco/abstract/teruelo_bank.lef GAPS_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def \
+  FLAT_KIT_UPDATE_DIR=$(BUILD_ROOT)/kit_update FLAT_TOP_NETLIST=$(BUILD_ROOT)/top_eco/final.v \
+  FLAT_TOP_SPEF=$(BUILD_ROOT)/top_eco/final_@.spef FLAT_BANK_NETLIST=$(BUILD_ROOT)/bank_eco/final.v \
+  FLAT_BANK_SPEF=$(BUILD_ROOT)/bank_eco/final_@.spef
 
 signoff:
 	@mkdir -p $(BUILD_ROOT)/signoff
@@ -404,6 +409,7 @@ signoff:
 	start top_eco; \
 	for step in $(signoff_steps); do check $$step $$step; done; \
 	for step in $(eco_signoff_steps); do check eco-$$step $(eco_check_vars) $$step; done; \
+	check eco-clocks-top eco-clocks-top; \
 	finish top_eco; \
 	check eco-ir-levels $(eco_check_vars) ir-levels; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

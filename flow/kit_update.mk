@@ -1,7 +1,7 @@
 # Late kit update: the updated kit, the check of a layout after the ECO, and
 # the timing of the closed layouts with the update
 
-.PHONY: kit-update check-eco-bank check-eco-top update-timing-bank update-timing-top
+.PHONY: kit-update check-eco-bank check-eco-top update-timing-bank update-timing-top eco-clocks-top
 
 kit_update_dir := $(BUILD_ROOT)/kit_update
 kit_update_timing_dir := $(BUILD_ROOT)/kit_update_timing
@@ -58,3 +58,14 @@ endef
 
 $(eval $(call update_timing_rules,bank,bank))
 $(eval $(call update_timing_rules,top,btb,$(BUILD_ROOT)/bank/abstract/teruelo_bank.lef $(foreach corner,SS FF,$(BUILD_ROOT)/bank/abstract/teruelo_bank_$(corner).lib)))
+
+# Clock balance of the top after the ECO, read with the update's views and
+# its extraction a corner: the report and bound of clocks-top. The layouts
+# are read only, so that make never takes their rules.
+eco_clock_dir := $(BUILD_ROOT)/checks_eco/clocks
+eco-clocks-top: $(kit_update_files)
+	@rm -rf $(eco_clock_dir) && mkdir -p $(eco_clock_dir)
+	LEVEL=top BUILD_DIR=$(eco_clock_dir) THREADS=$(CHECK_THREADS) BANK_ABSTRACT_DIR=$(abspath $(BUILD_ROOT))/bank_eco/abstract \
+	  CLOCK_KIT_UPDATE_DIR=$(kit_update_dir) CLOCK_ODB=$(BUILD_ROOT)/top_eco/final.odb CLOCK_SPEF=$(BUILD_ROOT)/top_eco/final_@.spef \
+	  $(CLOCK_REPORT) > $(eco_clock_dir)/clock_report.log 2>&1 || { tail -30 $(eco_clock_dir)/clock_report.log; exit 1; }
+	@grep -E "^clock balance:" $(eco_clock_dir)/reports/clock_balance.txt && grep -q "^clock balance:.*PASS$$" $(eco_clock_dir)/reports/clock_balance.txt

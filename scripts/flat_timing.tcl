@@ -2,6 +2,11 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 
+# A layout after the late kit update is timed with the update's Liberty.
+if {[info exists ::env(KIT_UPDATE_DIR)] && $::env(KIT_UPDATE_DIR) ne ""} {
+  source [file normalize $::env(KIT_UPDATE_DIR)]/kit_update.tcl
+}
+
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 if {$mode ni {func shift}} { error "FLAT_MODE must be func or shift, not '$mode'" }
@@ -16,6 +21,11 @@ set top_spef [input FLAT_TOP_SPEF build/top/final.spef]
 set bank_netlist [input FLAT_BANK_NETLIST build/bank/final.v]
 set bank_spef [input FLAT_BANK_SPEF build/bank/final.spef]
 set sdc [input FLAT_SDC [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]]
+# A SPEF name may hold @ for the corner's tag (SS, FF), where a layout has
+# one extraction a corner.
+set tag [dict get $corners $corner]
+set top_spef [string map [list @ $tag] $top_spef]
+set bank_spef [string map [list @ $tag] $bank_spef]
 
 set failures {}
 proc fail {reason} {

@@ -3,13 +3,28 @@
 
 source [file dirname [info script]]/../flow/common.tcl
 
+# A layout after the late kit update is read with the update's views and RC
+# settings (CLOCK_KIT_UPDATE_DIR). CLOCK_ODB and CLOCK_SPEF name another
+# layout than the level's own; a SPEF name may hold @ for the corner's tag,
+# where the layout has one extraction a corner.
+proc input {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set kit_update [input CLOCK_KIT_UPDATE_DIR ""]
+if {$kit_update ne ""} { source [file normalize $kit_update]/kit_update.tcl }
+set odb [input CLOCK_ODB $build_dir/final.odb]
+set spef [input CLOCK_SPEF $build_dir/final.spef]
+
 set ::clock_tree_built 1
 set corner_names {slow typical fast}
 read_views $corner_names
-read_db $build_dir/final.odb
+read_db $odb
 read_constraints
 set_propagated_clock [all_clocks]
-foreach corner $corner_names { read_spef -corner $corner $build_dir/final.spef }
+foreach {corner tag} $corners {
+  if {$corner in $corner_names} { read_spef -corner $corner [string map [list @ $tag] $spef] }
+}
 
 # Arrival of the rising clock edge at a pin, midway between early and late
 proc arrival {clock corner pin} {
