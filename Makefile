@@ -380,8 +380,12 @@ check-power-sources: $(BUILD_ROOT)/top/pdn.odb
 # layout runs that do not feed it, one sign-off at a time: the bank's while
 # the top and the bank's ECO are built, the bank ECO's while the top's ECO
 # is built, and the top ECO's beside our checks on the closed design.
+# SIGNOFF_MODE is --record while working (the runs renew runs/signoff.csv)
+# and --release for a release, which compares the figures with that file and
+# allows nothing open.
 SIGNOFF_CPUS ?= 8-14
 SIGNOFF_JOBS ?= 7
+SIGNOFF_MODE ?= --record
 signoff_configs := bank top bank_eco top_eco
 signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels check-gaps-top
 eco_signoff_steps := check-frozen-except checks check-gaps-top flat-timing
@@ -393,9 +397,10 @@ eco_check_vars = CHECK_BANK_DIR=$(BUILD_ROOT)/bank_eco CHECK_TOP_DIR=$(BUILD_ROO
   FLAT_BANK_SPEF=$(BUILD_ROOT)/bank_eco/final_@.spef
 
 signoff:
+	@case "$(SIGNOFF_MODE)" in --record|--release) ;; *) echo "SIGNOFF_MODE must be --record or --release"; exit 1;; esac
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@failed=""; \
-	start() { echo "[signoff] $$1"; taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --record \
+	start() { echo "[signoff] $$1"; taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) \
 	  > $(BUILD_ROOT)/signoff/$$1.log 2>&1 & run=$$!; }; \
 	finish() { wait $$run; grep -E "^(FAIL|SIGNOFF)" $(BUILD_ROOT)/signoff/$$1.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD_ROOT)/signoff/$$1.log || failed="$$failed signoff-$$1"; }; \
