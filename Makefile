@@ -19,10 +19,13 @@ bank: place-bank gds-bank abstract-bank
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2>/dev/null)
 
 # A stamp holds the checksums of a step's inputs and its settings, and is
-# rewritten only when they change, so a step reruns on content alone.
+# rewritten only when they change, so a step reruns on content alone. Every
+# input that the build makes is a prerequisite of the stamp, so that it is
+# made before its checksum is taken; a missing input stops the build, since
+# a stamp without it would change once it exists and run the step again.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ md5sum $(1) 2>/dev/null; echo '$(2)'; } > $@.new
+	@{ md5sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; echo "$@: an input is missing"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -58,55 +61,55 @@ $$($(1)_dir)/synth.v: $$($(1)_dir)/synth.stamp
 	  $$(SYNTH) > $$($(1)_dir)/logs/synth.log 2>&1 \
 	  || { tail -30 $$($(1)_dir)/logs/synth.log; exit 1; }
 
-$$($(1)_dir)/floorplan.stamp: FORCE
+$$($(1)_dir)/floorplan.stamp: FORCE $$($(1)_dir)/synth.v
 	$$(call stamp,$$($(1)_dir)/synth.v flow/floorplan.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.stamp $$($(1)_dir)/synth.v
 	$$(call layout_stage,$(1),floorplan)
 
-$$($(1)_dir)/pdn.stamp: FORCE
+$$($(1)_dir)/pdn.stamp: FORCE $$($(1)_dir)/floorplan.odb
 	$$(call stamp,$$($(1)_dir)/floorplan.odb flow/pdn.tcl flow/$(1).tcl $$(flow_common),$$(PNR_STAMP))
 
 $$($(1)_dir)/pdn.odb: $$($(1)_dir)/pdn.stamp $$($(1)_dir)/floorplan.odb
 	$$(call layout_stage,$(1),pdn)
 
-$$($(1)_dir)/scan_swap.stamp: FORCE
+$$($(1)_dir)/scan_swap.stamp: FORCE $$($(1)_dir)/pdn.odb
 	$$(call stamp,$$($(1)_dir)/pdn.odb flow/scan_swap.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/scan_swap.odb: $$($(1)_dir)/scan_swap.stamp $$($(1)_dir)/pdn.odb
 	$$(call layout_stage,$(1),scan_swap)
 
-$$($(1)_dir)/global_place.stamp: FORCE
+$$($(1)_dir)/global_place.stamp: FORCE $$($(1)_dir)/scan_swap.odb
 	$$(call stamp,$$($(1)_dir)/scan_swap.odb flow/global_place.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/global_place.odb: $$($(1)_dir)/global_place.stamp $$($(1)_dir)/scan_swap.odb
 	$$(call layout_stage,$(1),global_place)
 
-$$($(1)_dir)/scan_stitch.stamp: FORCE
+$$($(1)_dir)/scan_stitch.stamp: FORCE $$($(1)_dir)/global_place.odb
 	$$(call stamp,$$($(1)_dir)/global_place.odb flow/scan_stitch.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/scan_stitch.odb: $$($(1)_dir)/scan_stitch.stamp $$($(1)_dir)/global_place.odb
 	$$(call layout_stage,$(1),scan_stitch)
 
-$$($(1)_dir)/place.stamp: FORCE
+$$($(1)_dir)/place.stamp: FORCE $$($(1)_dir)/scan_stitch.odb
 	$$(call stamp,$$($(1)_dir)/scan_stitch.odb flow/place.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/place.odb: $$($(1)_dir)/place.stamp $$($(1)_dir)/scan_stitch.odb
 	$$(call layout_stage,$(1),place)
 
-$$($(1)_dir)/cts.stamp: FORCE
+$$($(1)_dir)/cts.stamp: FORCE $$($(1)_dir)/place.odb
 	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.stamp $$($(1)_dir)/place.odb
 	$$(call layout_stage,$(1),cts)
 
-$$($(1)_dir)/route.stamp: FORCE
+$$($(1)_dir)/route.stamp: FORCE $$($(1)_dir)/cts.odb
 	$$(call stamp,$$($(1)_dir)/cts.odb flow/route.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/cts.odb
 	$$(call layout_stage,$(1),route)
 
-$$($(1)_dir)/final.stamp: FORCE
+$$($(1)_dir)/final.stamp: FORCE $$($(1)_dir)/route.odb
 	$$(call stamp,$$($(1)_dir)/route.odb flow/final.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 # The final stage writes the netlist and parasitics beside its .odb and .def.
@@ -131,7 +134,7 @@ $$($(1)_dir)/check_floorplan.log: $$($(1)_dir)/place.odb scripts/check_floorplan
 	@grep -E "^(ok|FAIL) |check_floorplan" $$@.new
 	@mv $$@.new $$@
 
-$$($(1)_dir)/abstract.stamp: FORCE
+$$($(1)_dir)/abstract.stamp: FORCE $$($(1)_dir)/final.odb
 	$$(call stamp,$$($(1)_dir)/final.odb flow/abstract.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 # The abstract: LEF, and Liberty written in one session for each corner

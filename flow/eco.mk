@@ -25,7 +25,7 @@ $(1)_eco_dir := $(BUILD_ROOT)/$(1)_eco
 
 # The closed database enters by checksum, so that make never runs the
 # level's own stages.
-$$($(1)_eco_dir)/eco.stamp: FORCE
+$$($(1)_eco_dir)/eco.stamp: FORCE $(eco_update_ready) $(3)
 	$$(call stamp,$(BUILD_ROOT)/$(1)/final.odb $(eco_update_dir)/kit_update.tcl $(eco_update_dir)/banned.txt \
 	  $(eco_scripts) $(PNR_HOOKS) flow/$(1).tcl $(wildcard flow/eco_$(1).tcl) $(flow_common) $(2) $(3),$$(PNR_STAMP))
 

@@ -32,37 +32,37 @@ $(top_dir)/synth.v: $(top_dir)/synth.stamp
 	  $(SYNTH) > $(top_dir)/logs/synth.log 2>&1 \
 	  || { tail -30 $(top_dir)/logs/synth.log; exit 1; }
 
-$(top_dir)/floorplan.stamp: FORCE
+$(top_dir)/floorplan.stamp: FORCE $(top_dir)/synth.v
 	$(call stamp,$(top_dir)/synth.v flow/top_floorplan.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/floorplan.odb: $(top_dir)/floorplan.stamp $(top_dir)/synth.v
 	$(call layout_stage,top,top_floorplan)
 
-$(top_dir)/pdn.stamp: FORCE
+$(top_dir)/pdn.stamp: FORCE $(top_dir)/floorplan.odb
 	$(call stamp,$(top_dir)/floorplan.odb flow/top_pdn.tcl $(top_settings),$(PNR_STAMP))
 
 $(top_dir)/pdn.odb: $(top_dir)/pdn.stamp $(top_dir)/floorplan.odb
 	$(call layout_stage,top,top_pdn)
 
-$(top_dir)/scan_swap.stamp: FORCE
+$(top_dir)/scan_swap.stamp: FORCE $(top_dir)/pdn.odb
 	$(call stamp,$(top_dir)/pdn.odb flow/scan_swap.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/scan_swap.odb: $(top_dir)/scan_swap.stamp $(top_dir)/pdn.odb
 	$(call layout_stage,top,scan_swap)
 
-$(top_dir)/global_place.stamp: FORCE
+$(top_dir)/global_place.stamp: FORCE $(top_dir)/scan_swap.odb
 	$(call stamp,$(top_dir)/scan_swap.odb flow/top_global_place.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/global_place.odb: $(top_dir)/global_place.stamp $(top_dir)/scan_swap.odb
 	$(call layout_stage,top,top_global_place)
 
-$(top_dir)/scan_stitch.stamp: FORCE
+$(top_dir)/scan_stitch.stamp: FORCE $(top_dir)/global_place.odb
 	$(call stamp,$(top_dir)/global_place.odb flow/scan_stitch.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/scan_stitch.odb: $(top_dir)/scan_stitch.stamp $(top_dir)/global_place.odb
 	$(call layout_stage,top,scan_stitch)
 
-$(top_dir)/place.stamp: FORCE
+$(top_dir)/place.stamp: FORCE $(top_dir)/scan_stitch.odb
 	$(call stamp,$(top_dir)/scan_stitch.odb flow/place.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/place.odb: $(top_dir)/place.stamp $(top_dir)/scan_stitch.odb
@@ -72,25 +72,25 @@ $(top_dir)/place.odb: $(top_dir)/place.stamp $(top_dir)/scan_stitch.odb
 $(top_dir)/reports/regions.txt: $(top_dir)/place.odb flow/top_regions.tcl
 	$(call layout_stage,top,top_regions)
 
-$(top_dir)/cts.stamp: FORCE
+$(top_dir)/cts.stamp: FORCE $(top_dir)/place.odb
 	$(call stamp,$(top_dir)/place.odb flow/cts.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/cts.odb: $(top_dir)/cts.stamp $(top_dir)/place.odb
 	$(call layout_stage,top,cts)
 
-$(top_dir)/route.stamp: FORCE
+$(top_dir)/route.stamp: FORCE $(top_dir)/cts.odb
 	$(call stamp,$(top_dir)/cts.odb flow/route.tcl flow/top_channel.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/route.odb: $(top_dir)/route.stamp $(top_dir)/cts.odb
 	$(call layout_stage,top,route)
 
-$(top_dir)/finish.stamp: FORCE
+$(top_dir)/finish.stamp: FORCE $(top_dir)/route.odb
 	$(call stamp,$(top_dir)/route.odb flow/top_finish.tcl flow/top_spares.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/finish.odb: $(top_dir)/finish.stamp $(top_dir)/route.odb
 	$(call layout_stage,top,top_finish)
 
-$(top_dir)/final.stamp: FORCE
+$(top_dir)/final.stamp: FORCE $(top_dir)/finish.odb
 	$(call stamp,$(top_dir)/finish.odb flow/final.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/final.odb: $(top_dir)/final.stamp $(top_dir)/finish.odb
