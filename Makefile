@@ -98,7 +98,7 @@ $$($(1)_dir)/place.odb: $$($(1)_dir)/place.stamp $$($(1)_dir)/scan_stitch.odb
 	$$(call layout_stage,$(1),place)
 
 $$($(1)_dir)/cts.stamp: FORCE $$($(1)_dir)/place.odb
-	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
+	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/scan_order.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.stamp $$($(1)_dir)/place.odb
 	$$(call layout_stage,$(1),cts)

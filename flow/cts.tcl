@@ -15,6 +15,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 
+# Scan chains along the tree's leaves, where the level asks for it
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} { source $flow_dir/scan_order.tcl }
+
 # Port budgets follow the tree, so the constraints are read again, on
 # estimated wires.
 estimate_parasitics -placement

@@ -73,7 +73,7 @@ $(top_dir)/reports/regions.txt: $(top_dir)/place.odb flow/top_regions.tcl
 	$(call layout_stage,top,top_regions)
 
 $(top_dir)/cts.stamp: FORCE $(top_dir)/place.odb
-	$(call stamp,$(top_dir)/place.odb flow/cts.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
+	$(call stamp,$(top_dir)/place.odb flow/cts.tcl flow/scan_order.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/cts.odb: $(top_dir)/cts.stamp $(top_dir)/place.odb
 	$(call layout_stage,top,cts)
