@@ -216,7 +216,11 @@ Test
 
 We use full scan. Every functional flip-flop is replaced by a scan flip-flop
 after floorplanning, and the chains are stitched in placement order after the
-first global placement. A chain never mixes the two clocks.
+first global placement. A chain never mixes the two clocks. The flow can
+reorder each chain's inner flops along the clock tree's leaves right after
+the tree, so that neighbours in a chain share a leaf and their hops need no
+hold buffer; neither level uses it yet (record *Scan chains along the clock
+tree's leaves*, in runs/).
 
 =====  ======  =========================================================
 level  chains  use

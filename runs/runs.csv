@@ -36,3 +36,11 @@ top_eco_14,top,route,,,,0,25,155719.1,runs/eco_3.rst
 top_eco_15,top,legalize,0.000,0.000,0.004,0,,155719.1,runs/eco_3.rst
 top_eco_16,top,eco,0.000,0.000,0.004,0,0,155719.1,runs/eco_3.rst
 top_eco_signoff_3,top,signoff,0.000,0.000,0.003,0,0,155719.1,runs/eco_3.rst
+release_2_bank,bank,signoff,0.000,0.000,0.011,0,0,15965.7,runs/release_2.rst
+release_2_bank_eco,bank,signoff,0.000,0.000,0.013,0,0,15965.7,runs/release_2.rst
+release_2_top,top,signoff,0.000,0.000,0.001,0,0,155719.1,runs/release_2.rst
+release_2_top_eco,top,signoff,0.000,0.000,0.003,0,0,155719.1,runs/release_2.rst
+scan_order_A,top,final,0.000,0.000,0.001,0,0,155719.1,runs/scan_order_1.rst
+scan_order_A_eco,top,eco,0.000,0.000,0.005,0,0,155719.1,runs/scan_order_1.rst
+scan_order_B_bank,bank,final,0.000,0.000,0.012,0,0,15965.7,runs/scan_order_1.rst
+scan_order_B_top,top,final,0.000,0.000,0.002,0,0,155719.1,runs/scan_order_1.rst
