@@ -20,34 +20,33 @@ east region, and the L2 ports, tracker and staging SRAMs in the south arm.
 
 ## State of the work
 
-Release 1.0 is the commit tagged `release-1.0`: the closed design and its
-late kit update ECO at both levels, each with SIGNOFF PASS in a `signoff run
---release` of its own (record `runs/release_1.rst`). Since then the top has
-spare gates over its arms, which closes the floorplan gap check of design
-review row DR-11 (record `runs/top_spares.rst`), and the top's ECO was
-redone on that layout with the router's routed repair (record
-`runs/eco_3.rst`). Both tops give SIGNOFF PASS again, in runs without
-`--release`; the banks are unchanged. No check is open.
+Release 1.1 is the commit tagged `release-1.1`. One command, `make signoff
+SIGNOFF_MODE=--release`, on a fresh clone of commit e9cd6bc built both
+levels and both late kit update ECOs from RTL, gave SIGNOFF PASS on bank,
+top, bank_eco and top_eco, each compared with the records of
+`runs/signoff.csv`, and passed every own check on both designs, the ECO's
+flat timing and clock balance included (record `runs/release_2.rst`;
+2 h 27 min on 15 cores). No check is open and `signoff/pending` is empty.
+Release 1.0 is the commit tagged `release-1.0`; since then the top has spare gates over
+its arms (DR-11, `runs/top_spares.rst`) and its ECO was redone on that
+layout (`runs/eco_3.rst`).
 
 ## Targets and measured results
 
-Closed design: bank from its second full sign-off run (record
-`runs/bank_signoff_2.rst`, layout of commit d631a6a, rebuilt unchanged since),
-top from its sign-off with spare gates (record `runs/top_spares.rst`, layout
-of commit a07ecb5, same timing, drop and power as the third top sign-off).
-ECO: bank from `runs/eco_1.rst` (layout of commit 416b266, rebuilt unchanged
-at 5688ce7 and a78b2dd), top from `runs/eco_3.rst` (layout of commit
-a78b2dd). Timing of the ECO is under the update's Liberty and extraction
-rules.
+All figures are those of the release 1.1 run (`runs/release_2.rst`, commit
+e9cd6bc); its layouts are the same as those of the records
+`runs/bank_signoff_2.rst`, `runs/top_spares.rst`, `runs/eco_1.rst` and
+`runs/eco_3.rst`. Timing of the ECO is under the update's Liberty and
+extraction rules.
 
 | target (the specification's) | closed design | ECO (late kit update) |
 |---|---|---|
 | core clock 1.15 GHz, setup at SS with OCV | bank +70.7 ps; top +10.3 ps | bank +25.0 ps; top +7.6 ps |
 | hold at FF | bank +11.3 ps; top +0.6 ps | bank +12.8 ps; top +2.6 ps |
-| port registers at the mean clock arrival (5% of the period) | bank 10.5 ps; top 18.5 ps at SS | bank 9.8 ps; top 24.2 ps at SS |
+| port registers at the mean clock arrival (5% of the period) | bank 10.5 ps; top 18.5 ps at SS; top 19.9 ps against the plan's 30 ps, own check | bank 9.8 ps; top 24.2 ps at SS; top 26.6 ps against 30 ps, own check |
 | no banned cell after the update | | bank 0 of 6,607; top 0 of 19,032 |
 | static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.27%; top 1.78% / 1.85%; both levels at the banks' pins 1.89% / 1.32%, own check | bank 0.37%; top 1.76% / 1.85%; both levels at the banks' pins 1.91% / 1.34%, own check |
-| flat timing across the levels (own check) | setup +3.9 ps at SS, hold +1.2 ps at FF | not run (see Status) |
+| flat timing across the levels (own check) | setup +3.9 ps at SS, hold +1.2 ps at FF | setup +0.6 ps at SS, hold +2.8 ps at FF |
 | lookup latency at most 7 cycles | 7 | 7 |
 | fills accepted at least 980 per 1,000 cycles | 1000 | 1000 |
 | SLVT at most 28% of cells (own check) | bank 14.7%, top 6.6% | bank 15.5%, top 8.8%, whole block 13.5% of logic cells |
@@ -59,38 +58,30 @@ rules.
 
 ## Status
 
-Closed: both levels of the closed design and of its ECO give SIGNOFF PASS.
-The banks' runs are the `--release` runs of release 1.0
-(`runs/release_1.rst`); the tops' are the runs with spare gates
-(`runs/top_spares.rst`) and of the ECO redone on that layout
-(`runs/eco_3.rst`). Every own check passes on both designs, the gap check
-of design review row DR-11 too, and `signoff/pending` is empty. The top's
-ECO now uses the router's repair of the routed layout after its first
-round, since the detour step of release 1.0 left 19 nets open on the new
-base layout. The hand-off views build with `make handoff` for all four
-(`doc/integration.rst`, section Hand-off views).
+Closed: both levels of the closed design and of its ECO give SIGNOFF PASS
+in one `make signoff` from a clean checkout, run as a release
+(`runs/release_2.rst`), and every own check passes on both designs.
 
 Open, each written down with its reason:
 
-- The tops' runs since release 1.0 were made without `--release`, so no new
-  release is tagged.
-- `make signoff` was not run as one command from a clean checkout. Its
-  recipe now runs each sign-off beside the layout runs that do not feed it,
-  and that recipe has not been run yet either; the four sign-offs still take
-  about three hours, and the top's ECO had to be redone first. Its parts were run separately on the same layouts: the
-  sign-offs named above and our own checks on both designs.
-- Flat timing across the levels (`make flat-timing`) reads the kit's own
-  Liberty and RC, so it was not run on the ECO layouts; sign-off times the
-  top's ECO on the bank ECO's views.
-- Class 4 of the closure work is partly done: the scan chains were not
-  reordered along the clock tree's leaves, and the long nets over the banks
-  have no planned routes.
+- Class 4 of the closure work (buffer volume at the top) is partly done.
+  Scan chains reordered along the clock tree's leaves after the tree
+  (`flow/scan_order.tcl`) remove about 6,700 of the top's 12,412 hold
+  buffers and 3,800 of each bank's 7,005 with timing held, and the top's
+  ECO still closes in one round (`runs/scan_order_1.rst`). It is not in
+  the closed design: a port register (`u_tags.held`) lands behind two
+  cascaded leaves of the tree and misses the plan's 30 ps, by 11.5 ps in
+  the top's ECO and by 30.2 ps with both levels reordered. The hold margin
+  of the flow was not derived anew, and the long nets over the banks have
+  no planned routes.
 - The top's own logic still gathers near the hub and the banks' pin edges;
   the spare gates fill the rest of the arms.
+- In the release run the sign-off's lock check had nothing to compare (the
+  clean clone lay outside the folder that holds the locked limits);
+  `signoff lock` in the working checkout passes at the same commit.
 
-The landing test `.ci/run` was rehearsed on a clean clone of commit a78b2dd
-with an empty HOME, on seven cores (four for the layout steps, three for
-the function checks beside them): 13 of 13 steps passed in 41 minutes.
+The landing test `.ci/run` of commit c7443cf passed in 1,488 s (25 min) on
+the landing machine.
 
 ## Building
 
@@ -99,7 +90,9 @@ make. `make bank` builds the bank from RTL to GDS and its abstract, `make top`
 builds the top on that abstract to GDS, and `make checks` runs our own checks
 (scan shift, four-state reset, SLVT share, equivalence). `make flat-timing`,
 `make clocks-top` and `make ir-levels` time the levels flat, hold the top's
-port registers to the plan's 30 ps and add the levels' drops, `make
+port registers to the plan's 30 ps and add the levels' drops (`make
+eco-clocks-top`, and `make flat-timing` with the ECO's variables of the
+Makefile, do the same after the ECO), `make
 check-gaps-top` looks for logic-free gaps in the arms (`make cells-image-top`
 draws the cells and spare gates), and `make quick-ir`
 estimates the top's drop between sign-off runs. `make kit-update` builds the
@@ -110,8 +103,12 @@ chip integration into `build/handoff`. `make signoff` builds both levels and
 both ECOs, runs the sign-off command on bank, top, bank_eco and top_eco, one
 at a time on `SIGNOFF_CPUS` beside the layout runs that do not feed it, and
 runs every own check on both designs; it fails if any of them fails.
+`SIGNOFF_MODE=--release` makes it a release run, which compares the
+figures with `runs/signoff.csv` and allows nothing open.
 `.ci/run` is the landing test. Stages rerun when the content of their inputs
-or the thread count changes.
+or the thread count changes. A level whose settings hold `scan_order_by_leaf`
+has its scan chains reordered along the clock tree's leaves in the tree
+stage (`flow/scan_order.tcl`); neither level sets it yet.
 
 The project needs these installed tools: the sign-off command `signoff`
 (which alone decides what is signed off), the synthesis, place-and-route,
