@@ -76,6 +76,14 @@ router violations               0               0               0
 top cell area, finish stage     8,821 um2       8,223 um2       8,256 um2
 ==============================  ==============  ==============  ==============
 
+Run A's top (``make image-top`` and ``make cells-image-top``; logic cells
+grey, spare gates red). As on the closed top (``top_cells.png``), the
+logic gathers around the hub and along the banks' pin edges.
+
+.. image:: scan_order_top.png
+
+.. image:: scan_order_top_cells.png
+
 Own checks on the runs' layouts (same targets as for the closed design):
 
 - Run A: scan shift through every chain passes, equivalence of the top's

@@ -81,7 +81,11 @@ Open, each written down with its reason:
   `signoff lock` in the working checkout passes at the same commit.
 
 The landing test `.ci/run` of commit c7443cf passed in 1,488 s (25 min) on
-the landing machine.
+the landing machine. A rehearsal on a fresh clone of commit e9cd6bc, with an
+empty HOME and all 15 cores (layout steps on 0 to 7, function checks on 8 to
+14), passed 13 of 13 steps in 1,246 s (21 min); the layout steps took 16
+minutes, since a clean build no longer builds each level twice. Later
+commits change records and documents only.
 
 ## Building
 
