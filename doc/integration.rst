@@ -255,7 +255,10 @@ The top figures are the top sign-off's, and the bank's are the bank sign-off's.
 The top sign-off times the banks by their Liberty views. Our own flat timing
 of the top with the four banks' netlists and parasitics passes in both modes,
 with a worst setup slack of +3.9 ps at SS and hold slack of +1.2 ps at FF
-(top own checks).
+(top own checks). After the late kit update, with the update's Liberty and
+the ECO layouts of both levels, it gives +0.6 ps at SS and +2.8 ps at FF,
+and the top's port registers lie at most 26.6 ps off the mean at SS
+(release 1.1 record).
 
 
 Port budgets
@@ -531,22 +534,21 @@ work that was not done.
      - bump list of the top's grid
    * - scan chains
      - stitched in placement order, not reordered along the clock tree's
-       leaves
-     - top sign-off record
+       leaves. The flow can reorder them (about 6,700 fewer hold buffers at
+       the top), but a port register then missed the 30 ps bound after the
+       ECO, so the delivered design does not
+     - scan order record
    * - hand-off views
      - built by ``make handoff`` for all four designs. The top's LEF keeps
        the notch free of obstructions, but the notch has not been tried in a
        chip-level placement.
      - hand-off views
    * - whole ``make signoff``
-     - not run as one command from a clean checkout. Its parts were run
-       separately: the four sign-offs (``--release``) and our own checks on
-       both designs
-     - release record
-   * - flat timing under the update
-     - the flat check of both levels reads the kit's own Liberty and rules,
-       so it was run on the base design only
-     - top own checks
+     - run as one command from a clean checkout, as a release
+       (``SIGNOFF_MODE=--release``): every sign-off and own check passes. Its
+       lock check had nothing to compare in a clone outside the folder of
+       the locked limits; ``signoff lock`` passes in the working checkout
+     - release 1.1 record
    * - SDC helper
      - the delivered SDC files source the sign-off installation's helper
        for the registers' mean clock arrival
