@@ -98,10 +98,10 @@ Own checks on the runs' layouts (same targets as for the closed design):
   at FF in both modes. The top's tree came out different on the new
   bank views (129 leaves instead of 103; registers from 370 to 462 ps at
   SS, against 381 to 425 ps now). ``u_tags.held`` hangs on
-  ``clkbuf_leaf_123_core_clk``, a BUFx4 with 22 sinks and a 94 ps slew
-  that the tree put two levels below another leaf
-  (``clkbuf_leaf_25_core_clk``, then ``clkbuf_7_0__f_core_clk``), so it
-  arrives 60 ps after the mean. Not yet fixed.
+  ``clkbuf_leaf_123_core_clk``, a BUFx4 with 22 sinks and a 94 ps slew at
+  the end of a deeper branch (``clkbuf_leaf_25_core_clk``, then
+  ``clkbuf_7_0__f_core_clk``), so it arrives 60 ps after the mean. Not
+  yet fixed.
 
 Late kit update ECO on run A
 ----------------------------
@@ -128,25 +128,30 @@ Own checks on run A's ECO, with the update's views: flat timing passes
 equivalence of the top pass, the gap check passes (9.45 um). The clock
 balance fails: ``make eco-clocks-top`` puts ``u_tags.held`` 41.5 ps off
 the mean at SS (bound 30 ps; 26.2 ps at TT). The register hangs on
-``clkbuf_leaf_66_core_clk`` (BUFx4, 14 sinks), which the tree put below
-another leaf, ``clkbuf_leaf_27_core_clk`` (BUFx6f, 15 sinks). With the
-update's extraction that leaf's net carries 52.9 fF instead of 39.3 fF and
-its slew rises from 89 to 118 ps, so the register arrives 48 ps later than
-on the closed run A. The same register is the worst one in run B's base
-layout, behind another pair of cascaded leaves.
+``clkbuf_leaf_66_core_clk`` (BUFx4, 14 sinks), one of the 15 leaf buffers
+that ``clkbuf_leaf_27_core_clk`` (BUFx6f, a branch buffer despite its
+name) drives. With the update's extraction that branch net carries 52.9 fF
+instead of 39.3 fF and its slew rises from 89 to 118 ps, so the register
+arrives 48 ps later than on run A's base layout. The same register is the
+worst one in run B's base layout, at the end of another weak branch.
+
+A first try at a fix moved port registers off leaves whose buffer hangs on
+another leaf's net (an edit of ``flow/top_port_clocks.tcl``, run A rebuilt,
+not committed). It moved none: ``clknet_leaf_27_core_clk`` drives only
+leaf buffers, so ``u_tags.held``'s leaf is not below a register leaf, and
+the layout came out as run A's.
 
 What it means
 -------------
 
 Reordering the chains along the leaves removes about 6,700 of the top's
 hold buffers (run A) and 3,800 of each bank's (run B), with setup and hold
-held at both
-levels and an ECO that still closes in one round. It is not adopted yet:
-the top's port register ``u_tags.held`` lands behind two cascaded leaves
-of the tree and misses the plan's 30 ps in run A's ECO and in run B. The
-next step is to keep port registers off cascaded leaves (the port clock
-step after the repair, ``flow/top_port_clocks.tcl``, moves port registers
-to nearby leaves but does not look at a leaf's depth), then sign off both
-designs on the reordered chains. Not run: sign-off on either run's
+held at both levels and an ECO that still closes in one round. It is not
+adopted yet: the top's port register ``u_tags.held`` ends on a weakly
+driven clock branch and misses the plan's 30 ps in run A's ECO and in run
+B. The branch buffers are sized at the tree stage for a 55 ps slew on the
+base kit's wires; the next step is to give the branch drivers room for the
+update's heavier wires (or to resize clock buffers whose slew grew in the
+ECO), then sign off both designs on the reordered chains. Not run: sign-off on either run's
 layouts, the drop and power of the reordered designs. The closed design
 and its sign-off stay on the chains as stitched before the tree.

@@ -69,9 +69,9 @@ Open, each written down with its reason:
   (`flow/scan_order.tcl`) remove about 6,700 of the top's 12,412 hold
   buffers and 3,800 of each bank's 7,005 with timing held, and the top's
   ECO still closes in one round (`runs/scan_order_1.rst`). It is not in
-  the closed design: a port register (`u_tags.held`) lands behind two
-  cascaded leaves of the tree and misses the plan's 30 ps, by 11.5 ps in
-  the top's ECO and by 30.2 ps with both levels reordered. The hold margin
+  the closed design: a port register (`u_tags.held`) ends on a weakly
+  driven clock branch and misses the plan's 30 ps, by 11.5 ps in the
+  top's ECO and by 30.2 ps with both levels reordered. The hold margin
   of the flow was not derived anew, and the long nets over the banks have
   no planned routes.
 - The top's own logic still gathers near the hub and the banks' pin edges;
