@@ -44,3 +44,5 @@ scan_order_A,top,final,0.000,0.000,0.001,0,0,155719.1,runs/scan_order_1.rst
 scan_order_A_eco,top,eco,0.000,0.000,0.005,0,0,155719.1,runs/scan_order_1.rst
 scan_order_B_bank,bank,final,0.000,0.000,0.012,0,0,15965.7,runs/scan_order_1.rst
 scan_order_B_top,top,final,0.000,0.000,0.002,0,0,155719.1,runs/scan_order_1.rst
+scan_order_C,top,final,0.000,0.000,0.001,0,0,155719.1,runs/scan_order_1.rst
+scan_order_C_eco,top,eco,0.000,0.000,0.012,0,0,155719.1,runs/scan_order_1.rst

@@ -141,6 +141,40 @@ not committed). It moved none: ``clknet_leaf_27_core_clk`` drives only
 leaf buffers, so ``u_tags.held``'s leaf is not below a register leaf, and
 the layout came out as run A's.
 
+Run C: run A with a tighter clock slew
+--------------------------------------
+
+Run C is run A with ``clock_max_slew`` at 45 ps instead of 55 ps in
+``flow/top.tcl``, so that the tree's branch buffers keep room for the
+update's heavier wires (one run, cores 0 to 7, ``make top``, then ``make
+eco-top``):
+
+==================================  ===================  ===================
+figure                              run C                run C's ECO
+==================================  ===================  ===================
+setup / hold, stage report (ps)     +27.3 / +0.6         +4.8 / +12.5
+placed cells                        49,145               51,120
+hold buffers on scan hops / other   972 / 4,448
+port registers off the mean at SS   18.1 ps, pass        24.4 ps, pass
+(``clocks-top``, bound 30 ps)
+flat timing, func mode              setup +17.1 ps SS;   setup +3.2 ps SS,
+                                    hold -2.6 ps FF,     hold +9.1 ps FF,
+                                    FAIL at 3 ends       pass
+scan shift, equivalence, gaps       pass                 pass
+SLVT of the top's logic cells       7.0%                 10.2%
+banned cells before the ECO                              14,268, 0 after
+ECO cells added / resized / moved                        1,975 / 14,371 /
+                                                         4,364, one round
+==================================  ===================  ===================
+
+The ECO's clock balance now passes. The base layout's flat timing misses
+hold by 2.6 ps at three ``ring_clk`` ends of the ring node
+(``u_ring_node.access_data[26]``, ``[25]`` and ``access_address[2]``),
+which the flow's own report of the top alone does not see: flat, the
+banks' ring registers (mean 183.2 ps) pull the mean arrival that the
+ring ports' budgets count from below the top's own (188.4 ps). Not yet
+fixed; sign-off was not run on run C.
+
 What it means
 -------------
 
@@ -150,8 +184,10 @@ held at both levels and an ECO that still closes in one round. It is not
 adopted yet: the top's port register ``u_tags.held`` ends on a weakly
 driven clock branch and misses the plan's 30 ps in run A's ECO and in run
 B. The branch buffers are sized at the tree stage for a 55 ps slew on the
-base kit's wires; the next step is to give the branch drivers room for the
-update's heavier wires (or to resize clock buffers whose slew grew in the
-ECO), then sign off both designs on the reordered chains. Not run: sign-off on either run's
+base kit's wires; run C's 45 ps target gives them room for the update's
+heavier wires and passes the clock balance after the ECO, but leaves a
+2.6 ps hold miss at three ring node inputs in the flat timing of the base
+layout. The next steps are to close that miss, then sign off both designs
+on the reordered chains. Not run: sign-off on either run's
 layouts, the drop and power of the reordered designs. The closed design
 and its sign-off stay on the chains as stitched before the tree.

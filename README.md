@@ -71,7 +71,10 @@ Open, each written down with its reason:
   ECO still closes in one round (`runs/scan_order_1.rst`). It is not in
   the closed design: a port register (`u_tags.held`) ends on a weakly
   driven clock branch and misses the plan's 30 ps, by 11.5 ps in the
-  top's ECO and by 30.2 ps with both levels reordered. The hold margin
+  top's ECO and by 30.2 ps with both levels reordered. With the tree's
+  slew target at 45 ps instead of 55 ps (run C) the ECO's clock balance
+  passes (24.4 ps), but the base layout's flat timing then misses hold by
+  2.6 ps at three ring node inputs. The hold margin
   of the flow was not derived anew, and the long nets over the banks have
   no planned routes.
 - The top's own logic still gathers near the hub and the banks' pin edges;
