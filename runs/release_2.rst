@@ -64,7 +64,8 @@ top_eco     SIGNOFF PASS, 30 checks         +7.6 ps        +2.6 ps       24.2 ps
 
 The figures equal those of ``runs/signoff.csv``; each run's record check
 passed (17 of 17 items) and its report holds ``"release": true``. The
-sign-off printed (seconds are from each run's start):
+sign-off printed (seconds are from each run's start; the lock line, N/A
+as said above, is left out of each excerpt):
 
 Bank
 ^^^^
@@ -73,7 +74,6 @@ Bank
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 12 s
    PASS  grid         7 of 7 items passed, 17 s
@@ -114,7 +114,6 @@ Bank ECO
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 19 s
    PASS  grid         7 of 7 items passed, 22 s
@@ -156,7 +155,6 @@ Top
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 34 s
@@ -198,7 +196,6 @@ Top ECO
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 45 s
    PASS  placement    4 of 4 items passed, 52 s
