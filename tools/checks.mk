@@ -29,9 +29,10 @@ CLOCK_REPORT = $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/top_clock_report.tcl
 EQ_TOOL = eqcheck
 EQ_BUDGET_S ?= 600
 EQ_JOB_TEMPLATE = tools/eqcheck/job.yaml.in
+EQ_STAGES_SCRIPT = tools/eqcheck/synth_stages.tcl
 # $(1) level, $(2) output folder, $(3) sources
 eq_stages = LEVEL=$(1) BUILD_DIR=$(2) BANK_ABSTRACT_DIR=$(abspath $(BUILD_ROOT))/bank/abstract STAGES_DIR=$(2)/stages THREADS=$(CHECK_THREADS) RTL_FILES="$(3)" \
-  $(PIN_CHECK_CPUS) $(SYNTH_TOOL) tools/eqcheck/synth_stages.tcl
+  $(PIN_CHECK_CPUS) $(SYNTH_TOOL) $(EQ_STAGES_SCRIPT)
 # $(1) top, $(2) Liberty files, $(3) black boxes, $(4) reference file, $(5) sources
 eq_reference = $(PIN_CHECK_CPUS) $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(2)) \
   $(addprefix --blackbox ,$(3)) --remove-port scan_out --findings $(4).findings -o $(4) $(5)
