@@ -177,9 +177,9 @@ FORCE:
 # The top's files are copied first, since its build folder may be rewritten
 # while a check runs.
 
-.PHONY: checks scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top eqcheck-bank eqcheck-top flat-timing ir-levels
+.PHONY: checks scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top equivalence-bank equivalence-top flat-timing ir-levels
 
-checks: scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top eqcheck-bank eqcheck-top
+checks: scan-sim-bank scan-sim-top reset-sim slvt-bank slvt-top equivalence-bank equivalence-top
 
 check_dir := $(BUILD_ROOT)/checks
 kit_dir := $(FLOW_HOME)/platforms/asap7
@@ -284,7 +284,7 @@ slvt-top: $(top_snapshot)
 	  --block teruelo_bank=$(CHECK_BANK_DIR)/final.def --limit $(slvt_limit)
 
 # Equivalence of each level's last netlist with its RTL
-eq_settings = $(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl tools/eqcheck/synth_stages.tcl tools/checks.mk \
+eq_settings = $(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl $(EQ_STAGES_SCRIPT) tools/checks.mk \
   flow/kit.tcl flow/$(1).tcl $(wildcard constraints/*.sdc)
 
 $(check_dir)/eq_bank/synth.stamp: FORCE
@@ -298,12 +298,12 @@ $(check_dir)/eq_%/synth/synth.v: $(check_dir)/eq_%/synth.stamp
 	@echo "[$*] synthesis with stages"
 	$(call eq_stages,$*,$(@D),$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-eqcheck-bank: $(check_dir)/eq_bank/synth/synth.v
+equivalence-bank: $(check_dir)/eq_bank/synth/synth.v
 	$(call eq_run,$(check_dir)/eq_bank,teruelo_bank,$(call kit_cell_libs,LVT) $(call kit_macro_libs,$(bank_srams)),\
 	  $(call kit_cell_libs,LVT) $(call kit_cell_libs,SLVT) $(call kit_macro_libs,$(bank_srams)),,$(call design_clocks,bank),\
 	  $(EQ_BANK_NETLIST),$(call design_files,bank))
 
-eqcheck-top: $(check_dir)/eq_top/synth/synth.v $(top_snapshot)
+equivalence-top: $(check_dir)/eq_top/synth/synth.v $(top_snapshot)
 	$(call eq_run,$(check_dir)/eq_top,teruelo_btb,$(call kit_cell_libs,LVT) $(call kit_macro_libs,$(top_srams)),\
 	  $(call kit_cell_libs,LVT) $(call kit_cell_libs,SLVT) $(call kit_macro_libs,$(top_srams)),teruelo_bank,$(call design_clocks,top),\
 	  $(EQ_TOP_NETLIST),$(call design_files,top))

@@ -87,18 +87,18 @@ that analysis (M5 at 5.4 um) cost the routed top its setup and hold.
 Own checks on this layout
 -------------------------
 
-=================  ========  ======================================================
-check              result    figure
-=================  ========  ======================================================
-``ir-levels``      pass      bank plus top at the banks' pins 17.3 mV (2.47%) on
-                             VDD and 11.7 mV (1.67%) on VSS, against 21 mV
-``flat-timing``    fail      func SS setup -44.8 ps at ``pf_pline[44]``, func FF
-                             hold -0.1 ps at ``u_ring_node.access_address[2]``;
-                             shift passes at both corners
-``clocks-top``     fail      port registers up to +38.2 ps off the mean at SS
-                             and +30.0 ps at TT, against the plan's 30 ps
-``eqcheck-top``    pass      the top's final netlist equals its RTL
-=================  ========  ======================================================
+===================  ========  ======================================================
+check                result    figure
+===================  ========  ======================================================
+``ir-levels``        pass      bank plus top at the banks' pins 17.3 mV (2.47%) on
+                               VDD and 11.7 mV (1.67%) on VSS, against 21 mV
+``flat-timing``      fail      func SS setup -44.8 ps at ``pf_pline[44]``, func FF
+                               hold -0.1 ps at ``u_ring_node.access_address[2]``;
+                               shift passes at both corners
+``clocks-top``       fail      port registers up to +38.2 ps off the mean at SS
+                               and +30.0 ps at TT, against the plan's 30 ps
+``equivalence-top``  pass      the top's final netlist equals its RTL
+===================  ========  ======================================================
 
 Flat timing counts the banks' 23,284 registers into the mean clock arrival
 from which the SDC's port budgets start. They arrive about 28 ps before the
