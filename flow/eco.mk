@@ -76,13 +76,16 @@ $(top_eco_dir)/final.gds: $(top_eco_dir)/final.odb $(bank_eco_dir)/final.gds scr
 
 eco-top: $(top_eco_dir)/final.gds $(top_eco_dir)/reports/check_eco.txt
 
-# The top's moved cells, as the [frozen] exceptions of its sign-off
+# The moved cells of each level's ECO, as the [frozen] exceptions of its
+# sign-off
 .PHONY: frozen-except check-frozen-except
 
-frozen-except: $(top_eco_dir)/final.odb
+frozen-except: $(bank_eco_dir)/final.odb $(top_eco_dir)/final.odb
+	python3 scripts/frozen_except.py --changes $(bank_eco_dir)/reports/eco_changes.txt --config signoff/bank_eco.toml
 	python3 scripts/frozen_except.py --changes $(top_eco_dir)/reports/eco_changes.txt --config signoff/top_eco.toml
 
-check-frozen-except: $(top_eco_dir)/final.odb
+check-frozen-except: $(bank_eco_dir)/final.odb $(top_eco_dir)/final.odb
+	python3 scripts/frozen_except.py --changes $(bank_eco_dir)/reports/eco_changes.txt --config signoff/bank_eco.toml --check
 	python3 scripts/frozen_except.py --changes $(top_eco_dir)/reports/eco_changes.txt --config signoff/top_eco.toml --check
 
 # Pictures of the ECO layouts
