@@ -1,7 +1,9 @@
 Release 1.0: sign-off of the closed design and its ECO
 ======================================================
 
-Each of the four designs was signed off with ``signoff run NAME.toml
+Release 1.0 is commit 55dfbe1, which holds this record and the README of the
+release; the tag ``release-1.0`` marks it for convenience but a clone does not
+carry it. Each of the four designs was signed off with ``signoff run NAME.toml
 --release`` (signoff 1.6d, cores 8 to 14, ``-j 7``), which compares the
 figures with ``runs/signoff.csv`` and allows nothing open for the design.
 The layouts are those of the records named below; the runs read them from

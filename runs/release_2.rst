@@ -7,7 +7,9 @@ both ECOs from RTL, ran ``signoff run NAME.toml --release`` (signoff 1.6d)
 on bank, bank_eco, top and top_eco, one at a time on cores 8 to 14 with
 ``-j 7``, and every own check on both designs on cores 0 to 7. A release
 run compares each design's figures with ``runs/signoff.csv`` and allows
-nothing open. The commits after e9cd6bc change records and documents only.
+nothing open. Release 1.1 is commit e9cd6bc. The commits after it, up to
+f7ad354, which carries the tag ``release-1.1`` for convenience, change records
+and documents only.
 
 Order and times (start 17:43:54, end 20:11:23, 2 h 27 min in all):
 

@@ -20,14 +20,15 @@ east region, and the L2 ports, tracker and staging SRAMs in the south arm.
 
 ## State of the work
 
-Release 1.1 is the commit tagged `release-1.1`. One command, `make signoff
-SIGNOFF_MODE=--release`, on a fresh clone of commit e9cd6bc built both
+Release 1.1 is commit e9cd6bc (the later commits up to f7ad354, which carries
+the tag `release-1.1` for convenience, add records and documents only). One
+command, `make signoff SIGNOFF_MODE=--release`, on a fresh clone of it built both
 levels and both late kit update ECOs from RTL, gave SIGNOFF PASS on bank,
 top, bank_eco and top_eco, each compared with the records of
 `runs/signoff.csv`, and passed every own check on both designs, the ECO's
 flat timing and clock balance included (record `runs/release_2.rst`;
 2 h 27 min on 15 cores). No check is open and `signoff/pending` is empty.
-Release 1.0 is the commit tagged `release-1.0`; since then the top has spare gates over
+Release 1.0 is commit 55dfbe1 (tag `release-1.0`); since then the top has spare gates over
 its arms (DR-11, `runs/top_spares.rst`) and its ECO was redone on that
 layout (`runs/eco_3.rst`).
 
