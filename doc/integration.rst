@@ -118,10 +118,16 @@ top's nine SRAMs             50.0 mW     71.4 mA     top sign-off
 top's cells and clocks       12.0 mW     17.1 mA     top sign-off
 ===========================  ==========  ==========  ==================
 
-On average that is 5.2 mA a VDD bump and 4.4 mA a VSS bump. The SRAM power is
-the specification's assumption, the activity comes from a run without cell
-delays (glitch power is left out), and no other corner was analysed, so the
-figures are estimates until the chip's memories replace the abstract ones.
+On average that is 5.2 mA a VDD bump and 4.4 mA a VSS bump. The SRAM power
+is more than the specification assumes: the sign-off command adds the assumed
+power of each SRAM to the power of the SRAM's own Liberty view on the
+workload. The top's nine SRAMs load 50.0 mW, 21.0 mW assumed and 29.0 mW
+from Liberty, and each bank's four SRAMs 28.9 mW, 16.0 mW assumed and 12.9 mW
+from Liberty (release 1.1 sign-off runs, macro power by instance). The drop
+figures are therefore conservative by 80.6 mW of SRAM power over the block.
+The activity comes from a run without cell delays (glitch power is left out),
+and no other corner was analysed, so the figures are estimates until the
+chip's memories replace the abstract ones.
 
 The static drop limit is 3% a rail from the bumps to every cell. It is split
 between the levels because their drops add (Teruelo-BTB plan, section Power):
@@ -516,12 +522,12 @@ work that was not done.
      - from
    * - SRAMs
      - the kit's abstract ``fakeram`` macros, with empty cells in the GDS,
-       typical-only timing views derated by 10% and power as the
-       specification assumes it
+       typical-only timing views derated by 10% and power of their
+       Liberty view plus the specification's assumed power
      - top sign-off
    * - power and drop
      - at TT only, on one workload, without glitch power and with the SRAM
-       power assumed
+       power of Liberty plus the assumed power
      - top sign-off
    * - drop of the two levels together
      - ``make ir-levels`` reads the top's drop at one node per bank, the

@@ -410,28 +410,38 @@ top    2%     from the bumps to the banks' supply pins and the     14 mV
               top's own cells
 =====  =====  ==================================================  ==================
 
-SRAM power is taken as the specification assumes it:
+The specification assumes each SRAM's power for the drop analysis, and the
+sign-off configuration gives these figures to the sign-off command. The
+command adds them to the power that the SRAM's own Liberty view gives on the
+workload (3.2 mW for each of the kit's SRAMs at TT), so the analysis loads
+more than the specification assumes. The figures below are those of the
+release 1.1 sign-off runs (macro power of each level's report, by instance).
 
-=====  ==========================  ============  =========
-level  SRAMs                       each          total
-=====  ==========================  ============  =========
-bank   4 ``fakeram_256x128``       4 mW          16 mW
-top    4 ``fakeram_256x64``        3 mW          12 mW
-top    2 ``fakeram7_64x256``       3 mW          6 mW
-top    3 ``fakeram7_64x28``        1 mW          3 mW
-block  four banks and the top                    85 mW
-=====  ==========================  ============  =========
+=====  ==========================  ===========  =========  ==============
+level  SRAMs                       assumed      Liberty    loaded
+=====  ==========================  ===========  =========  ==============
+bank   4 ``fakeram_256x128``       4 mW each    12.9 mW    28.9 mW
+top    4 ``fakeram_256x64``        3 mW each    12.9 mW    24.9 mW
+top    2 ``fakeram7_64x256``       3 mW each    6.4 mW     12.4 mW
+top    3 ``fakeram7_64x28``        1 mW each    9.7 mW     12.7 mW
+block  four banks and the top      85 mW        80.6 mW    165.6 mW
+=====  ==========================  ===========  =========  ==============
+
+The drop figures are therefore conservative: of the top's 187.8 mW, 80.6 mW
+is SRAM power beyond the specification's assumption (51.6 mW of it in the
+banks' own runs).
 
 Cell and clock power come from the workload run on each level's final
-netlist. The banks hold about 260,000 of the 290,000 cells and 64 mW of the
-SRAM power, so nearly all of the current through the top's grid is the
+netlist. The banks hold about 260,000 of the 290,000 cells and 116 mW of the
+loaded SRAM power, so nearly all of the current through the top's grid is the
 banks'. The top's drop analysis must therefore load each bank's M6 supply pins
-with that bank's full power, which is its 16 mW of SRAM plus the cell and
+with that bank's full power, which is its SRAM power plus the cell and
 clock power of the bank's own workload run. A bank with no power value fails
 the analysis, and is never counted as zero.
 
 The sign-off command loads each bank copy with the power of the bank's own
-passing run, 31.5 mW at TT on the workload (16 mW of it SRAM). Our own check
+passing run, 31.5 mW at TT on the workload (28.9 mW of it SRAM, 16 mW
+assumed and 12.9 mW from the SRAMs' Liberty view). Our own check
 ``make ir-levels`` adds the top's drop at each bank's pins to the bank's
 own drop, per rail, against 3%, and fails when the top's run counted a bank
 with no power of its own.
