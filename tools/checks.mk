@@ -24,6 +24,12 @@ write_netlist = ODB=$(1) NETLIST=$(2) $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit script
 FLAT_STA = $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/flat_timing.tcl
 CLOCK_REPORT = $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/top_clock_report.tcl
 
+# Port timing of a hand-off view with its own SDC, inputs in the HANDOFF_*
+# variables of the environment. It runs in OpenSTA, as sign-off does:
+# laypnr takes a reference pin's late arrival on the hold side and removes
+# common path pessimism from it, and was 25 ps off sign-off's port slacks.
+HANDOFF_STA = $(PIN_CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/handoff_port_timing.tcl
+
 # Equivalence. The synthesis of tools/synth.tcl is run again with its inner
 # stages kept as hints; it writes the same netlist as the flow's.
 EQ_TOOL = eqcheck
