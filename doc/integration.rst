@@ -393,8 +393,8 @@ Liberty                    ``<cell>_SS.lib``, ``<cell>_TT.lib``,   timing at SS,
 netlist                    ``<cell>.v``                            final Verilog netlist, scan chains stitched
 SPEF                       ``<cell>_SS.spef``,                     parasitics of the final layout, one file a corner
                            ``<cell>_TT.spef``, ``<cell>_FF.spef``
-SDC                        ``<cell>_func.sdc``,                    constraints for functional mode and for scan shift,
-                           ``<cell>_shift.sdc``                    as the level's constraints
+SDC                        ``<cell>_func_<corner>.sdc``,           constraints for functional mode and for scan shift
+                           ``<cell>_shift_<corner>.sdc``           at SS, TT and FF, port budgets resolved
 pin order                  ``<cell>_pins.csv``                     every pin with its direction, edge, layer, position
                                                                    and order along the edge
 checksums                  ``MANIFEST``                            MD5 of every file of the folder
@@ -410,9 +410,34 @@ cell for each SRAM type, to be replaced by the chip's memories.
 
 The base design is extracted with the kit's one set of rules, which serves
 every corner, so its three SPEF files are the same. The ECO's are the same
-file too, extracted with the late kit update's rules. The SDC files find the registers'
-mean clock arrival with the sign-off installation's SDC helper, so a timer
-that reads them needs that helper as well.
+file too, extracted with the late kit update's rules.
+
+Each SDC file holds the level's constraints for one mode and one corner,
+and a timer needs nothing else to read it. The port budgets count from the
+mean clock arrival at the block's registers (section Port budgets). A file
+states them with ``-reference_pin`` against the clock pin of one register
+for each clock, the register that the level's sign-off run found nearest
+that mean at the file's corner. The register differs between corners. The
+bank's ``core_clk`` budgets, for example, count from
+``u_predecode.g_group[0].displacement[108]$_DFF_P_/CLK`` at SS and from
+``u_way_state.g_set[146].plru_bits[2]$_SDFFE_PP0P_/CLK`` at FF, so each
+file must be read with the Liberty and SPEF of its own corner. The header of
+a file names the sign-off run, the checksum of the DEF that the run read
+and the checksum of the database. ``make handoff`` stops where the sign-off
+run of a design read another layout or another version of the constraints.
+
+``make check-handoff-sdc`` times every file with the level's hand-off
+netlist in a timer session that cannot reach the sign-off helper, on the
+sign-off run's parasitics and Liberty. On the release 1.1 layouts the worst
+setup and hold slack of the port paths, by direction and clock, came within
+0.001 ps of the sign-off runs' at every mode and corner of the four
+designs. Read with the hand-off SPEF and the kit's Liberty as they are, the
+same files do not match sign-off, for two reasons. The flow's extraction
+leaves out the via resistance that the sign-off extraction adds, which
+moved the worst port slacks of the functional mode by up to 8.1 ps (the
+top's ECO at SS). The kit's clock gates also carry a condition on their
+clock arc under which OpenSTA leaves the registers behind them unclocked in
+scan shift mode. Sign-off times with that condition removed.
 
 The pin order file has the columns ``pin``, ``direction``, ``edge``,
 ``layer``, ``x_um``, ``y_um`` and ``order``. It is written from the final DEF.
@@ -555,9 +580,11 @@ work that was not done.
        lock check had nothing to compare in a clone outside the folder of
        the locked limits; ``signoff lock`` passes in the working checkout
      - release 1.1 record
-   * - SDC helper
-     - the delivered SDC files source the sign-off installation's helper
-       for the registers' mean clock arrival
+   * - hand-off SPEF and Liberty
+     - the SPEF has no via resistance, unlike the sign-off extraction, and
+       moves the worst port slacks by up to 8.1 ps. With the kit's clock
+       gate Liberty, OpenSTA leaves the gated registers unclocked in scan
+       shift mode
      - hand-off views
    * - top flow
      - no hold margin below 15 ps was tried, and long nets over the banks got
