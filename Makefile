@@ -34,12 +34,12 @@ endef
 define layout_stage
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs
 	@echo "[$(1)] $(2) $(3)"
-	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) VIEW=$(3) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) VIEW=$(3) PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
 	  $(PNR) flow/$(2).tcl > $(BUILD_ROOT)/$(1)/logs/$(2)$(if $(3),_$(3)).log 2>&1 \
 	  || { tail -30 $(BUILD_ROOT)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 endef
 
-flow_common = flow/common.tcl flow/kit.tcl flow/report_timing.tcl
+flow_common = flow/common.tcl flow/kit.tcl flow/report_timing.tcl $(PNR_HOOKS)
 
 # Module of each hardened level, which names its abstract
 bank_module := teruelo_bank
@@ -98,13 +98,13 @@ $$($(1)_dir)/place.odb: $$($(1)_dir)/place.stamp $$($(1)_dir)/scan_stitch.odb
 	$$(call layout_stage,$(1),place)
 
 $$($(1)_dir)/cts.stamp: FORCE $$($(1)_dir)/place.odb
-	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/scan_order.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
+	$$(call stamp,$$($(1)_dir)/place.odb flow/cts.tcl flow/scan_order.tcl flow/hold_endpoints.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.stamp $$($(1)_dir)/place.odb
 	$$(call layout_stage,$(1),cts)
 
 $$($(1)_dir)/route.stamp: FORCE $$($(1)_dir)/cts.odb
-	$$(call stamp,$$($(1)_dir)/cts.odb flow/route.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
+	$$(call stamp,$$($(1)_dir)/cts.odb flow/route.tcl flow/hold_endpoints.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
 $$($(1)_dir)/route.odb: $$($(1)_dir)/route.stamp $$($(1)_dir)/cts.odb
 	$$(call layout_stage,$(1),route)
@@ -169,6 +169,7 @@ $(eval $(call level_rules,bank))
 -include flow/eco.mk
 -include flow/gaps.mk
 -include flow/handoff.mk
+-include flow/hold.mk
 
 FORCE:
 

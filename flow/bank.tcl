@@ -59,6 +59,10 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band 5.4
+# After the tree each chain's inner flops are taken leaf by leaf, the leaves
+# in bands of this height (flow/scan_order.tcl).
+set scan_order_by_leaf 1
+set scan_leaf_band 10.8
 
 # Reset registers sample these ports and stay off the chains.
 set reset_ports {core_rst_n ring_rst_n}
@@ -83,7 +87,12 @@ set clock_max_skew 30
 
 # timing repair after the tree
 set setup_margin 10
-set hold_margin 15
+# Hold repair margins by stage, from the routed hold slack of the endpoints
+# that each stage's repair buffered (Teruelo-BTB plan, section Clocks). The
+# routing stage's repair is the bank's last, so it covers the largest loss
+# seen from global routes to sign-off.
+set tree_hold_margin 5
+set route_hold_margin 7
 
 # global and detailed routing
 set route_adjustment 0.25

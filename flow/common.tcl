@@ -9,6 +9,9 @@ source $flow_dir/$level.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build_dir/reports
 
+# Steps of the router that a stage calls only where they are defined
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
+
 # LEF, then Liberty for the corners named. Macros have a typical view only,
 # which serves every corner.
 proc read_views {corner_names} {
@@ -43,6 +46,7 @@ proc open_stage {name corner_names} {
   read_views $corner_names
   read_db $build_dir/$name.odb
   read_constraints
+  if {[info commands repair_settings] ne ""} { repair_settings }
 }
 
 proc save_stage {name} {

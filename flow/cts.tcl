@@ -1,6 +1,7 @@
 # Clock trees, then setup and hold repair on propagated clocks
 
 source [file dirname [info script]]/common.tcl
+source $flow_dir/hold_endpoints.tcl
 
 open_stage place {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -37,7 +38,9 @@ report_clock_latency -digits 1 > $build_dir/reports/cts_latency.rpt
 # need about 50 ps of hold, which the hold repair buffers in front of them.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_snapshot
+repair_timing -hold -hold_margin $tree_hold_margin
+report_hold_endpoints cts $tree_hold_margin
 
 detailed_placement
 optimize_mirroring
@@ -47,7 +50,9 @@ optimize_mirroring
 if {[info exists post_repair_scripts]} {
   foreach script $post_repair_scripts { source $script }
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $hold_margin
+  hold_snapshot
+  repair_timing -hold -hold_margin $tree_hold_margin
+  report_hold_endpoints cts_post $tree_hold_margin
   detailed_placement
 }
 check_placement

@@ -1,6 +1,7 @@
 # Global and detailed routing
 
 source [file dirname [info script]]/common.tcl
+source $flow_dir/hold_endpoints.tcl
 
 set ::clock_tree_built 1
 open_stage cts {slow fast}
@@ -24,12 +25,16 @@ if {[info exists global_route_reports]} {
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_snapshot
+repair_timing -hold -hold_margin $route_hold_margin
+report_hold_endpoints route $route_hold_margin
 detailed_placement
 if {[info exists post_repair_scripts]} {
   foreach script $post_repair_scripts { source $script }
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $hold_margin
+  hold_snapshot
+  repair_timing -hold -hold_margin $route_hold_margin
+  report_hold_endpoints route_post $route_hold_margin
   detailed_placement
 }
 check_placement

@@ -73,19 +73,19 @@ $(top_dir)/reports/regions.txt: $(top_dir)/place.odb flow/top_regions.tcl
 	$(call layout_stage,top,top_regions)
 
 $(top_dir)/cts.stamp: FORCE $(top_dir)/place.odb
-	$(call stamp,$(top_dir)/place.odb flow/cts.tcl flow/scan_order.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
+	$(call stamp,$(top_dir)/place.odb flow/cts.tcl flow/scan_order.tcl flow/hold_endpoints.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/cts.odb: $(top_dir)/cts.stamp $(top_dir)/place.odb
 	$(call layout_stage,top,cts)
 
 $(top_dir)/route.stamp: FORCE $(top_dir)/cts.odb
-	$(call stamp,$(top_dir)/cts.odb flow/route.tcl flow/top_channel.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
+	$(call stamp,$(top_dir)/cts.odb flow/route.tcl flow/top_channel.tcl flow/hold_endpoints.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/route.odb: $(top_dir)/route.stamp $(top_dir)/cts.odb
 	$(call layout_stage,top,route)
 
 $(top_dir)/finish.stamp: FORCE $(top_dir)/route.odb
-	$(call stamp,$(top_dir)/route.odb flow/top_finish.tcl flow/top_spares.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
+	$(call stamp,$(top_dir)/route.odb flow/top_finish.tcl flow/top_spares.tcl flow/hold_endpoints.tcl $(top_settings) $(top_sdc),$(PNR_STAMP))
 
 $(top_dir)/finish.odb: $(top_dir)/finish.stamp $(top_dir)/route.odb
 	$(call layout_stage,top,top_finish)

@@ -156,6 +156,10 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band 5.4
+# After the tree each chain's inner flops are taken leaf by leaf, the leaves
+# in bands of this height (flow/scan_order.tcl).
+set scan_order_by_leaf 1
+set scan_leaf_band 10.8
 set reset_ports {core_rst_n ring_rst_n}
 
 # Second stages of the reset synchronizers stay off the chains as well.
@@ -165,6 +169,9 @@ set plain_registers {u_reset.u_core_sync.* u_reset.u_ring_sync.*}
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_L
 set max_fanout 24
+# Repair keeps to the slew, load and fanout limits alone, and buffers no net
+# for sharper edges against crosstalk, which sign-off does not time.
+set crosstalk_buffering 0
 set repair_slew_margin 10
 set repair_cap_margin 10
 set slvt_share_limit 0.28
@@ -176,33 +183,46 @@ set slvt_share_limit 0.28
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_slew 55
+set clock_max_slew 45
 set clock_max_skew 30
 
 # timing repair after the tree
 set setup_margin 10
-set hold_margin 15
+# Hold repair margins by stage, from the routed hold slack of the endpoints
+# that each stage's repair buffered (Teruelo-BTB plan, section Clocks). The
+# finish stage catches what routing still loses.
+set tree_hold_margin 6
+set route_hold_margin 6
 
-# Bank clock pins get clock buffers, at most four, until the banks'
-# registers are level with the top's.
-set bank_clock_buffer BUFx4_ASAP7_75t_L
+# Bank clock pins get buffers beside them, at most four, until the banks'
+# registers are level with the top's at SS and FF. A pin whose registers
+# arrive later than the limit is also tried on the tree one and two levels
+# higher. The first size is the one that each new buffer starts from.
+set bank_clock_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set bank_clock_buffers_max 4
+set bank_clock_late_limit 1000.0
+set bank_clock_retune 0
 
 # Port registers more than the target off the mean arrival move to another
-# leaf net within reach. The target leaves room under the limit of 5% of
-# the period for the arrivals on the routed wires.
+# leaf net within reach, after the tree. The target leaves room under the
+# limit of 5% of the period for the arrivals on the routed wires and for the
+# late kit update's heavier wires.
 set post_repair_scripts [list $flow_dir/top_bank_clocks.tcl $flow_dir/top_port_buffers.tcl $flow_dir/top_port_clocks.tcl]
-set port_skew_target 25.0
+set port_skew_target 12.0
 set port_clock_reach 40.0
 set port_skew_limit 30.0
+# On the routed wires, in the finish stage, a port register moves when it is
+# this far off the mean, which leaves room for the late kit update.
+set finish_port_skew_target 20.0
 
 # global and detailed routing
 set route_adjustment 0.25
 set global_route_reports [list $flow_dir/top_channel.tcl]
 
 # finish
-# The ends that still miss hold on the routed wires are aimed this far past
-# it, and the final stage starts from the finished layout.
+# The ends within the margin of missing hold on the routed wires are aimed
+# this far past it, and the final stage starts from the finished layout.
+set finish_hold_margin 6
 set finish_hold_beyond 3.0
 set final_start finish
 

@@ -5,6 +5,7 @@
 # are routed again, with the tie nets of the spare gates.
 
 source [file dirname [info script]]/common.tcl
+source $flow_dir/hold_endpoints.tcl
 
 set ::clock_tree_built 1
 open_stage route {slow fast}
@@ -24,8 +25,16 @@ foreach inst [[block] getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 0 -hold_missed_only -hold_beyond $finish_hold_beyond \
+
+# Port registers that the routed wires put off the mean move to another
+# leaf, and both leaf nets are routed again.
+set port_clock_nets [dict create]
+source $flow_dir/top_port_clocks.tcl
+
+hold_snapshot
+repair_timing -hold -hold_margin $finish_hold_margin -hold_missed_only -hold_beyond $finish_hold_beyond \
   -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+report_hold_endpoints finish $finish_hold_margin
 detailed_placement
 
 # New cells and their nets
@@ -43,7 +52,8 @@ foreach inst [[block] getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
   }
 }
-puts "Finish: [llength $new_cells] hold buffers, [dict size $touched_nets] nets routed again"
+set touched_nets [dict merge $touched_nets $port_clock_nets]
+puts "Finish: [llength $new_cells] hold buffers, [dict size $port_clock_nets] leaf nets of moved port registers, [dict size $touched_nets] nets routed again"
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -62,6 +72,7 @@ read_spef $build_dir/finish.spef
 report_stage finish
 set summary [open $build_dir/reports/finish_summary.txt a]
 puts $summary "hold_buffers [llength $new_cells]"
+puts $summary "port_register_leaf_nets [dict size $port_clock_nets]"
 puts $summary "spare_gates $spares"
 puts $summary "spare_lattice_points_with_logic $skipped"
 puts $summary "router_violations $drc_count"

@@ -1,8 +1,17 @@
 # Port registers onto the mean clock arrival
-# Sourced by the clock tree and routing stages after timing repair, which
+# Sourced by the clock tree stage after timing repair, which
 # moves registers away from their leaf buffers. A port register that arrives more than
 # port_skew_target off the mean of all registers is moved to a nearby leaf
 # net of the same clock whose arrival brings it closer.
+
+# The routing stage leaves them where the clock tree stage put them: its
+# global routes put the tree's arrivals up to 80 ps later than the routed
+# wires do, and registers that it moved overloaded their new leaves. The
+# top's finish stage runs it once more on the routed wires, with a target of
+# its own, and routes the leaf nets that changed again.
+set port_clock_finish [info exists port_clock_nets]
+if {!$port_clock_finish && [odb::dbBoolProperty_find [block] port_clocks_balanced] ne "NULL"} { return }
+set target [expr {$port_clock_finish ? $finish_port_skew_target : $port_skew_target}]
 
 proc late_arrival {clock pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
@@ -74,7 +83,7 @@ set reach [expr {round($port_clock_reach * $dbu)}]
 foreach pin $register_pins {
   if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
   set time [late_arrival $clock $pin]
-  if {$time eq "" || abs($time - $mean) <= $port_skew_target} continue
+  if {$time eq "" || abs($time - $mean) <= $target} continue
 
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
@@ -99,6 +108,10 @@ foreach pin $register_pins {
     puts [format "Port register %s: %+.1f ps off the mean, no leaf within reach" [get_full_name $pin] [expr {$time - $mean}]]
     continue
   }
+  if {$port_clock_finish} {
+    dict set port_clock_nets [$net getName] $net
+    dict set port_clock_nets [$best getName] $best
+  }
   $iterm disconnect
   $iterm connect $best
   incr moved
@@ -107,3 +120,47 @@ foreach pin $register_pins {
     [expr {$time - $mean}] [$best getName] [expr {[lindex [dict get $leaves $best] 0] + $wire_delay - $mean}]]
 }
 puts [format "Mean clock arrival %.1f ps at SS, %d port registers moved to other leaves" $mean $moved]
+
+# Clock gates in front of port registers
+# A register behind a clock gate can only move among the gate's own leaves.
+# Where the gate's port registers still arrive late on the routed wires,
+# the gate takes its clock one tree level higher, which brings its whole
+# group earlier by that level's delay, if the group then lies nearer the
+# mean.
+if {$port_clock_finish} {
+  set gate_offsets [dict create]
+  foreach pin $register_pins {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+    set time [late_arrival $clock $pin]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$time eq "" || ![dict exists $leaves $net]} continue
+    set source [lindex [dict get $leaves $net] 4]
+    set gate [[block] findInst $source]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    dict lappend gate_offsets $source [expr {$time - $mean}]
+  }
+  dict for {source offsets} $gate_offsets {
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+    if {$worst <= $target} continue
+    set clock_pin [[[block] findInst $source] findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set driver_input [[$driver getInst] findITerm A]
+    set level_delay [expr {[late_arrival $clock [get_pins [$driver getName]]] \
+      - [late_arrival $clock [get_pins [[$driver getInst] getName]/A]]}]
+    set moved_worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $level_delay)} }]]
+    if {$moved_worst >= $worst} {
+      puts [format "Clock gate %s: port registers up to %.1f ps off the mean, %.1f ps one level higher; stays" $source $worst $moved_worst]
+      continue
+    }
+    set parent [$driver_input getNet]
+    dict set port_clock_nets [$net getName] $net
+    dict set port_clock_nets [$parent getName] $parent
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts [format "Clock gate %s: port registers up to %.1f ps off the mean, moved one level higher to %s (about %.1f ps)" \
+      $source $worst [$parent getName] $moved_worst]
+  }
+}
+if {!$port_clock_finish} { odb::dbBoolProperty_create [block] port_clocks_balanced 1 }
