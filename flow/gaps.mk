@@ -17,3 +17,24 @@ check-gaps-top:
 .PHONY: cells-image-top
 cells-image-top:
 	python3 scripts/cells_image.py --def $(GAPS_TOP_DEF) $(addprefix --lef ,$(gaps_lefs)) --out $(dir $(GAPS_TOP_DEF))final_cells.png
+
+# Placed cells by kind, the flow's buffers drawn by kind, and the nets of the
+# netlist that these buffers split. CELL_KINDS_DEFS holds LABEL=DEF pairs,
+# one column each. The picture and the list of nets are written beside the
+# DEF unless REPAIR_OUT names another stem.
+CELL_KINDS_DEFS ?= top=$(GAPS_TOP_DEF)
+REPAIR_DEF ?= $(GAPS_TOP_DEF)
+REPAIR_OUT ?= $(basename $(REPAIR_DEF))
+kinds_lefs = $(gaps_lefs) $(foreach sram,$(bank_srams),$(kit_dir)/lef/$(sram).lef)
+
+.PHONY: cell-kinds repair-image-top repair-nets-top
+cell-kinds:
+	python3 scripts/cell_kinds.py $(addprefix --def ,$(CELL_KINDS_DEFS)) $(addprefix --lef ,$(kinds_lefs))
+
+repair-image-top:
+	python3 scripts/repair_image.py --def $(REPAIR_DEF) $(addprefix --lef ,$(kinds_lefs)) \
+	  --out $(REPAIR_OUT)_buffers.png
+
+repair-nets-top:
+	python3 scripts/repair_nets.py --def $(REPAIR_DEF) $(addprefix --lef ,$(kinds_lefs)) \
+	  --nets $(REPAIR_OUT)_buffer_nets.tsv

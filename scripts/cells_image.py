@@ -26,12 +26,59 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def main():
+class Canvas:
+    """Pixels over the die's bounding box, north up, painted in database units."""
+
+    def __init__(self, die, width):
+        xs = [point[0] for point in die]
+        ys = [point[1] for point in die]
+        self.origin = (min(xs), min(ys))
+        self.scale = width / (max(xs) - min(xs))
+        self.width = width
+        self.height = round((max(ys) - min(ys)) * self.scale)
+        self.pixels = bytearray(BACKGROUND * (self.width * self.height))
+
+    def paint(self, box, colour, outline=False):
+        x0, y0, x1, y1 = (round((value - origin) * self.scale) for value, origin in zip(box, self.origin * 2))
+        x1 = min(max(x1, x0 + 1), self.width)
+        y1 = min(max(y1, y0 + 1), self.height)
+        for y in range(max(y0, 0), y1):
+            row = (self.height - 1 - y) * self.width
+            for x in range(max(x0, 0), x1):
+                if outline and x0 < x < x1 - 1 and y0 < y < y1 - 1:
+                    continue
+                self.pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
+
+    def mark(self, box, colour):
+        """A square three pixels wide on the centre of box, so that a small cell shows."""
+        mark = round(1.5 / self.scale)
+        x = (box[0] + box[2]) // 2
+        y = (box[1] + box[3]) // 2
+        self.paint((x - mark, y - mark, x + mark, y + mark), colour)
+
+    def write(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
+def placed_box(component, master, dbu):
+    w, h = (round(size * dbu) for size in master["size"])
+    if component["orient"] in check_gaps.SWAPPED_ORIENTATIONS:
+        w, h = h, w
+    x, y = component["at"]
+    return (x, y, x + w, y + h)
+
+
+def picture_arguments(width):
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--width", type=int, default=960)
+    parser.add_argument("--width", type=int, default=width)
+    return parser
+
+
+def main():
+    parser = picture_arguments(960)
     parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
@@ -41,24 +88,7 @@ def main():
     except check_gaps.CheckError as error:
         print(f"cells image: {error}")
         return 1
-    xs = [point[0] for point in layout["die"]]
-    ys = [point[1] for point in layout["die"]]
-    scale = args.width / (max(xs) - min(xs))
-    width = args.width
-    height = round((max(ys) - min(ys)) * scale)
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def paint(box, colour, outline=False):
-        x0, y0, x1, y1 = (round((value - origin) * scale) for value, origin in
-                          zip(box, (min(xs), min(ys), min(xs), min(ys))))
-        x1 = min(max(x1, x0 + 1), width)
-        y1 = min(max(y1, y0 + 1), height)
-        for y in range(max(y0, 0), y1):
-            row = (height - 1 - y) * width
-            for x in range(max(x0, 0), x1):
-                if outline and x0 < x < x1 - 1 and y0 < y < y1 - 1:
-                    continue
-                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
+    canvas = Canvas(layout["die"], args.width)
 
     marked = []
     for component in layout["components"]:
@@ -68,21 +98,17 @@ def main():
         macro = not master["class"].startswith("CORE")
         if not macro and not check_gaps.is_logic(component["master"], master):
             continue
-        w, h = (round(size * layout["dbu"]) for size in master["size"])
-        if component["orient"] in check_gaps.SWAPPED_ORIENTATIONS:
-            w, h = h, w
-        x, y = component["at"]
+        box = placed_box(component, master, layout["dbu"])
         if component["name"].startswith(args.spare_prefix):
-            marked.append((x, y, w, h))
+            marked.append(box)
             continue
-        paint((x, y, x + w, y + h), MACRO if macro else LOGIC, outline=macro)
+        canvas.paint(box, MACRO if macro else LOGIC, outline=macro)
 
-    # Spare gates are drawn last and three pixels wide, so that they show.
-    mark = round(1.5 / scale)
-    for x, y, w, h in marked:
-        paint((x + w // 2 - mark, y + h // 2 - mark, x + w // 2 + mark, y + h // 2 + mark), SPARE)
-    write_png(args.out, width, height, pixels)
-    print(f"{args.out}: {width} x {height}, {len(marked)} spare gates marked")
+    # Spare gates are drawn last, so that they show.
+    for box in marked:
+        canvas.mark(box, SPARE)
+    canvas.write(args.out)
+    print(f"{args.out}: {canvas.width} x {canvas.height}, {len(marked)} spare gates marked")
     return 0
 
 
