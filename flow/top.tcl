@@ -195,13 +195,10 @@ set tree_hold_margin 6
 set route_hold_margin 6
 
 # Bank clock pins get buffers beside them, at most four, until the banks'
-# registers are level with the top's at SS and FF. A pin whose registers
-# arrive later than the limit is also tried on the tree one and two levels
-# higher. The first size is the one that each new buffer starts from.
+# registers are level with the top's at SS and FF. The first size is the
+# one that each new buffer starts from.
 set bank_clock_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set bank_clock_buffers_max 4
-set bank_clock_late_limit 1000.0
-set bank_clock_retune 0
 
 # Port registers more than the target off the mean arrival move to another
 # leaf net within reach, after the tree. The target leaves room under the
