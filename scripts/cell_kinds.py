@@ -23,6 +23,7 @@ NAMED_KINDS = (
     ("clock tree cells", "clkbuf", r"clkbuf_\w+"),
     ("clock tree cells", "<bank>_<clock>_delay", r"\w+_clk_delay\d+"),
     ("logic rebuilt by repair", "remap", r"remap\d+"),
+    ("inverters of the ECO's split cells", "eco_inv", r"eco_inv_\w+"),
 )
 
 # Synthesis names a cell _<n>_, or by its flat RTL path and register suffix.
