@@ -190,3 +190,68 @@ ECO signed off again (record of the top's ECO on the spare-gate layout).
      - the top's drop analysis with the banks' loads (sign-off ir, and
        ``make ir-levels``)
      - built and holds: drop 1.78%/1.85% with each bank at 31.46 mW, ``make ir-levels`` passes
+
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed as chip integration would take it. Each finding
+below names the check or run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 30 7 24 17
+
+   * - id
+     - finding
+     - detail
+     - severity
+     - fix
+     - closing check or run
+   * - R-1
+     - hand-off SDC is not self-contained
+     - Each delivered SDC sourced the sign-off installation's helper for
+       the mean clock arrival, so a timer session without that
+       installation could not read it.
+     - high
+     - ``make handoff`` writes one SDC a mode and corner, with each
+       clock's reference register (the one that sign-off's run of the same
+       layout counts the port budgets from) written by name, and a header
+       naming the corner and the run.
+     - ``make check-handoff-sdc``: the port paths' worst setup and hold
+       slack of every design, mode and corner, read in a session that
+       cannot reach the helper, within 1 ps of sign-off's; it fails on
+       release 1.1's SDC (tests/cases). Release 1.1's four designs: 24 of
+       24 runs within 0.001 ps. With the hand-off SPEF and the kit's own
+       Liberty in place of the sign-off run's, the figures differ by up to
+       8.1 ps and shift mode loses its gated registers (listed in the
+       integration notes).
+   * - R-2
+     - SRAM power said to be the specification's assumption
+     - The integration notes gave the top's nine SRAMs 50.0 mW "as the
+       specification assumes it", while the specification assumes 21 mW.
+       The sign-off command adds each SRAM's assumed power to the power of
+       its own Liberty view.
+     - medium
+     - The plan and the integration notes give the power that the
+       analysis loads, by level (assumed, Liberty, loaded), and say that
+       the drop is conservative by the Liberty part.
+     - sign-off reports' macro power by instance (release 1.1: top
+       29.0 mW of Liberty plus 21.0 mW assumed, each bank 12.9 plus 16.0)
+   * - R-3
+     - a tool's name outside tools/
+     - The make targets ``eqcheck-bank`` and ``eqcheck-top``, the CI steps
+       that called them and the Makefile's path into the tool's folder
+       named the equivalence tool.
+     - low
+     - The targets are ``equivalence-bank`` and ``equivalence-top``, and
+       the stages script is named in the tools' make include.
+     - CI steps bank-equivalence and top-equivalence run the new targets
+   * - R-4
+     - releases named by tags that a clone does not carry
+     - The README named releases by tags, which a fresh clone of main does
+       not list.
+     - low
+     - The README and the release records name each release by its commit
+       (1.0 is 55dfbe1, 1.1 is e9cd6bc); the tags stay as a convenience.
+     - README, section State of the work

@@ -172,24 +172,60 @@ pins sit on its pin edge beside the hub, so the top's tree reaches the four
 banks over short, equal branches. The top balances its tree so that its own
 registers and the banks' registers see ``core_clk`` together. Each bank's
 abstract writes the mean clock arrival of its registers beside its timing
-views (199 ps at SS), and after the tree the top puts clock buffers in front
-of each bank clock pin while they bring that bank's registers nearer the
-top's mean. Flat timing then finds the banks' registers 11 ps after the
-top's at SS.
+views, a file a corner (200 ps at SS, 118 ps at FF). After the tree the top
+puts up to four buffers beside each bank clock pin and sizes each of them
+among BUFx3 to BUFx6f, so that the larger of the two gaps between the
+bank's registers and the top's mean, at SS and at FF, is least. The top's
+mean is the one that the constraints count the port budgets from. The
+buffers are sized on the tree stage's estimates, which came within 5 ps of
+the routed tree, while the global routes misjudge the tree by 50 to 80 ps.
+On the routed top the banks' registers lie within 8.5 ps of the top's mean
+at every corner (record *Release 1.2 layouts*); a pin that needs less than
+one buffer's delay keeps its gap.
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay does not eat them. In exchange every port register must sit
 within 30 ps of that mean arrival. Port registers are placed within about
-30 um of their pins. The 544 fill data and bitmap registers are held in a
+30 um of their pins. After the tree, a port register more than 12 ps off the
+mean moves to another leaf of its own clock gate within 40 um, and the
+finish stage does the same on the routed wires for a register more than
+20 ps off, which leaves 10 ps for the heavier wires of the late kit update.
+A clock gate whose port registers stay late there takes its clock one tree
+level higher, if that brings them nearer the mean. The tree aims at a slew
+of 45 ps, so that its branch buffers keep room for the update as well. The 544 fill data and bitmap registers are held in a
 band along the south edge in front of their pins through placement, since
 the placer otherwise drew them 175 um into the hub.
 
-Timing repair after the tree and on global routes keeps 15 ps of hold
-margin beyond the SDC, which already holds 8 ps of hold uncertainty and 5%
-on-chip variation. The margin covers the change from estimated to routed
-wires, which reached 17 ps on one ring input of a closure run. A finish
-stage on the routed top then gives each end that still misses hold one
-buffer and routes only its nets again.
+Hold repair keeps a margin beyond the SDC, which already holds 8 ps of
+hold uncertainty and 5% on-chip variation. Each stage's margin covers what
+its endpoints lose from that stage's wires to the routed ones.
+``make hold-margin-bank`` and ``hold-margin-top`` compare, endpoint by
+endpoint, the hold slack that each stage's repair left at FF with the
+routed slack. A stage that a later repair follows covers the 99th
+percentile of the losses near its margin, and the last stage covers the
+largest, each with a guard of 3 ps, about the largest optimism of the
+flow's extraction against sign-off's near failing ends (3.8 ps). The
+figures below are the largest that two successive layout runs asked for
+(record *Release 1.2 layouts*).
+
+=====  ==========  =========  ======================================
+level  stage       margin     wires of the stage
+=====  ==========  =========  ======================================
+bank   tree        5 ps       placement estimate
+bank   route       7 ps       global routes; the bank's last repair
+top    tree        6 ps       placement estimate
+top    route       6 ps       global routes
+top    finish      6 ps       routed and extracted
+=====  ==========  =========  ======================================
+
+The top's finish stage repairs only the ends under its margin and routes
+only their nets again. Release 1.1 kept 15 ps at every stage, which cost
+about half of the hold buffers.
+
+At the top the router's own repair is held to the slew, load and fanout
+limits of the libraries and constraints. Its crosstalk cure, which gave
+6,000 nets among the banks sharper edges with 7,500 buffers, is turned off,
+since sign-off times no crosstalk.
 
 The port budgets themselves are listed in the Teruelo-BTB integration
 notes, section Port budgets.
@@ -216,11 +252,10 @@ Test
 
 We use full scan. Every functional flip-flop is replaced by a scan flip-flop
 after floorplanning, and the chains are stitched in placement order after the
-first global placement. A chain never mixes the two clocks. The flow can
-reorder each chain's inner flops along the clock tree's leaves right after
-the tree, so that neighbours in a chain share a leaf and their hops need no
-hold buffer; neither level uses it yet (record *Scan chains along the clock
-tree's leaves*, in runs/).
+first global placement. A chain never mixes the two clocks. Right after the
+tree both levels reorder each chain's inner flops along the tree's leaves,
+so that neighbours in a chain share a leaf and their hops need no hold
+buffer (record *Scan chains along the clock tree's leaves*, in runs/).
 
 =====  ======  =========================================================
 level  chains  use
