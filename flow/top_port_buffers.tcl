@@ -13,7 +13,10 @@ foreach port [all_inputs] {
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[llength $loads] == 0} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  insert_buffer -buffer_cell $port_buffer -net $port_name -buffer_name ${port_name}_port -net_name ${port_name}_port
+  # Names without the bus brackets, which the extraction's names of a
+  # SPEF would escape and sign-off would then not find
+  set name [string map {[ _ ] {}} $port_name]_port
+  insert_buffer -buffer_cell $port_buffer -net $port_name -buffer_name $name -net_name $name
   incr added_port_buffers
 }
 puts "Port buffers added: $added_port_buffers"
