@@ -35,7 +35,7 @@ foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "NONE"} continue
   take $x0 $y0 $x1 $y1
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE" && [regexp $spare_physical_pattern [$master getName]]} continue
+  if {[regexp $spare_physical_pattern [$master getName]]} continue
   for {set bx [expr {$x0 / $pitch}]} {$bx <= $x1 / $pitch} {incr bx} {
     for {set by [expr {$y0 / $pitch}]} {$by <= $y1 / $pitch} {incr by} {
       dict lappend logic_bins "$bx $by" [list $x0 $y0 $x1 $y1]
