@@ -111,7 +111,7 @@ H    sized once at the tree stage, no moves          core_clk within 1.1 ps at S
                                                      SS and 6 ps at FF
 ===  ==============================================  =====================================
 
-Runs H to M keep H's way. On run M the banks' registers lie within 8.5 ps
+Runs H to O keep H's way. On run O the banks' registers lie within 8.5 ps
 of the top's mean at every corner (routed, ``reports/clock_balance.txt``),
 against +11 ps at SS in release 1.1. Where no buffer is the best choice the
 gap stays up to 8.5 ps, since one buffer is the smallest step up.
@@ -139,8 +139,8 @@ Runs
 ----
 
 ==========  ==========================================  ========  ========  ========  ========  ==============  =====================
-run         change                                      top hold  top       bank      bank      top setup /      own checks
-                                                        buffers   placed    hold      placed    hold (ps)
+run         change                                      top hold  top       bank      bank      top setup /      flat timing and
+                                                        buffers   placed    hold      placed    hold (ps)        clocks-top
 ==========  ==========================================  ========  ========  ========  ========  ==============  =====================
 release     (the closed design)                         12,412    57,087    7,005     34,370    +0.3 / +0.8      pass
 1.1
@@ -159,6 +159,8 @@ K           margins from J: 4/7 and 6/6/6, port moves   4,810     41,549    2,93
 L           bank tree margin 5, gate step in the        5,555     42,158    2,967     30,528    +35.9 / +6.8     pass (clocks 26.0 ps)
             finish stage
 M           L with the bank clock script in one pass    5,555     42,158    2,967     30,528    +35.9 / +6.8     pass (clocks 26.0 ps)
+N           M with port buffers named without brackets  5,555     42,158    2,967     30,528    +35.9 / +6.8     pass; gaps 12.04 um
+O           N with spare gates beside the banks         5,555     42,164    2,967     30,528    +35.9 / +6.8     pass (clocks 26.0 ps)
             (the release 1.2 layouts)
 ==========  ==========================================  ========  ========  ========  ========  ==============  =====================
 
@@ -173,7 +175,27 @@ Run M is run L with the bank clock script rewritten without the global
 route and move-up paths, which no run used any more. Its layouts differ
 from L's in instance names only, and every figure is the same.
 
-Run M by kind
+Run M's top failed its sign-off run: 188 nets had no parasitics, and the
+power and drop analysis stopped on ``fill_tag\[4\]_port18460``. With the
+crosstalk cure off, repair hung the loads of 117 input ports back on the
+ports, and ``flow/top_port_buffers.tcl`` gave each port a buffer named
+after the port, bus brackets included, which the extraction escapes and
+sign-off then does not find. Run N names them without the brackets
+(``fill_tag_4_port``). Its layouts have the same cells and the same
+figures as run M's (setup +35.9 ps, hold +6.8 ps, flat timing, clock
+balance 26.0 ps and 25.7 ps after the ECO). The bank was not rebuilt.
+
+Run N then failed the gap check of the arms (``make check-gaps-top``,
+design review DR-11): 12.04 um without logic at the north arm's west edge,
+beside ``u_bank0``, against 12 um. The spare gate lattice counted the row
+end caps there as logic, since their cell class is not plain ``CORE``, so
+the lattice column beside each bank never got spares, and the buffers that
+used to fill that strip are gone. Run O counts the end caps as the other
+physical cells. It places 164 spare gates instead of 161, the widest gap is
+9.50 um, and every other figure is run N's. Run O's layouts are the release
+1.2 layouts.
+
+Run O by kind
 -------------
 
 ==================================  =======  =======  =========  =========  =======  =======  ==========  ==========
@@ -186,17 +208,17 @@ timing rebuffers                    5,238    5,194    5,347      5,194      2,47
 long-wire buffers                   789      0        1,256      0          0        0        0           0
 port buffers, in                    605      713      605        713        649      649      649         649
 port buffers, out                   121      128      121        128        71       71       71          71
-spare gates and ties                344      322      344        322        0        0        0           0
+spare gates and ties                344      328      344        328        0        0        0           0
 clock tree cells                    1,496    1,445    1,496      1,445      498      498      498         498
 logic rebuilt by repair             72       41       72         41         636      718      636         718
 inverters of the ECO's split cells  0        0        1,148      657        0        0        1,634       1,632
 tie cells                           4        4        4          4          0        0        0           0
 synthesized logic                   28,741   28,355   28,741     28,355     23,037   22,971   23,037      22,971
 macros                              13       13       13         13         4        4        4           4
-all placed cells                    57,087   42,158   59,104     42,918     34,370   30,528   36,004      32,160
+all placed cells                    57,087   42,164   59,104     42,924     34,370   30,528   36,004      32,160
 ==================================  =======  =======  =========  =========  =======  =======  ==========  ==========
 
-Without the macros, as the targets count them, the top holds 42,145 placed
+Without the macros, as the targets count them, the top holds 42,151 placed
 cells (57,074 in release 1.1) and each bank 30,524 (34,366). The top's
 hold buffers on scan hops fell from 7,830 to 658 on run I; on run M they are
 counted with the rest.
@@ -209,10 +231,10 @@ yellow, logic grey):
 
 .. image:: top_buffers_1_2.png
 
-The late kit update ECO on run M
+The late kit update ECO on run O
 --------------------------------
 
-``make eco-bank`` and ``make eco-top`` on run M (cores 9 to 14 and 0 to
+``make eco-bank`` and ``make eco-top`` on run O (cores 9 to 14 and 0 to
 7, eight threads), then ``make frozen-except``:
 
 ===============================  ==============  ==============  ==============  ==============
@@ -221,7 +243,7 @@ figure (the stage's own report)  bank 1.1        bank 1.2        top 1.1        
 banned cells before              6,607           4,021           19,032          5,954
 setup / hold after (ps)          +25.0 / +12.8   +10.9 / +10.5   +1.1 / +3.5     +8.5 / +7.6
 moved cells ([frozen] except)    71              69              4,062           663
-placed cells after               36,004          32,160          59,104          42,918
+placed cells after               36,004          32,160          59,104          42,924
 ===============================  ==============  ==============  ==============  ==============
 
 The top's banned cells fell with its buffers: 5,297 BUFx2 against 17,884.
@@ -229,14 +251,17 @@ On the ECO layouts ``make eco-clocks-top`` puts the port registers at most
 25.7 ps off the mean (bound 30 ps), and flat timing with the update's
 views passes (setup +10.9 ps at SS, hold +7.6 ps at FF, both modes).
 
-Own checks on run M before sign-off
+Own checks on run O before sign-off
 -----------------------------------
 
 - ``make flat-timing``: passes in both modes, setup +29.6 ps at SS, hold
   +17.1 ps at SS and +4.7 ps at FF.
 - ``make clocks-top``: port registers at most 26.0 ps off the mean
   (``u_reset.u_core_sync.meta``, early), bound 30 ps.
-- ``signoff run signoff/top.toml --only electrical,slack,clocks``: PASS,
+- ``make check-gaps-top``: widest gap without logic 9.50 um, on the ECO as
+  well (runs I to M were not checked for gaps).
+- ``signoff run signoff/top.toml --only electrical,slack,clocks`` on run
+  M's top: PASS,
   setup +22.0 ps, hold +5.6 ps. With the crosstalk cure off no slew or
   load limit of the libraries or constraints is missed.
 

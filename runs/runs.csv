@@ -51,7 +51,8 @@ buffers_I_top,top,final,0.000,0.000,0.009,0,0,155719.1,runs/buffers_1.rst
 buffers_J_top,top,final,0.000,0.000,0.006,0,0,155719.1,runs/buffers_1.rst
 buffers_K_top,top,final,0.000,0.000,0.006,0,0,155719.1,runs/buffers_1.rst
 buffers_L_top,top,final,0.000,0.000,0.007,0,0,155719.1,runs/buffers_1.rst
-buffers_M_bank,bank,final,0.000,0.000,0.010,0,0,15965.7,runs/buffers_1.rst
 buffers_M_top,top,final,0.000,0.000,0.007,0,0,155719.1,runs/buffers_1.rst
-buffers_M_bank_eco,bank,eco,0.000,0.000,0.011,0,0,15965.7,runs/buffers_1.rst
-buffers_M_top_eco,top,eco,0.000,0.000,0.008,0,0,155719.1,runs/buffers_1.rst
+buffers_O_bank,bank,final,0.000,0.000,0.010,0,0,15965.7,runs/buffers_1.rst
+buffers_O_top,top,final,0.000,0.000,0.007,0,0,155719.1,runs/buffers_1.rst
+buffers_O_bank_eco,bank,eco,0.000,0.000,0.011,0,0,15965.7,runs/buffers_1.rst
+buffers_O_top_eco,top,eco,0.000,0.000,0.008,0,0,155719.1,runs/buffers_1.rst
