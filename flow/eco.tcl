@@ -18,6 +18,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # no hold padding is kept at endpoints that meet.
 set eco_setup_margin 0
 set eco_hold_margin 0
+# Slew kept in hand under the libraries' limit, in percent
+set eco_slew_margin 0
 set eco_rounds 3
 # Former BUFx2 of setup repair take the next size into a free site beside
 # them, and nets whose wires are to be routed again are timed on estimated
@@ -131,7 +133,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     } else {
       set round_snapshot $start_snapshot
     }
-    repair_design -slew_margin 0 -cap_margin 0
+    repair_design -slew_margin $eco_slew_margin -cap_margin 0
     repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only {*}$repair_options
 
@@ -198,7 +200,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[llength $limit_nets]} {
       set_dont_touch [get_nets *]
       unset_dont_touch [get_nets $limit_nets]
-      repair_design -slew_margin 0 -cap_margin 0 -match_cell_footprint
+      repair_design -slew_margin $eco_slew_margin -cap_margin 0 -match_cell_footprint
       unset_dont_touch [get_nets *]
     }
     repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering {*}$repair_options

@@ -32,3 +32,8 @@ set eco_routed_repair 1
 # ps worse for hold than the stage's timer (-0.8 against +0.3 ps), so the
 # mending gives ends within 3 ps a hold buffer.
 set eco_mend_hold_margin 3
+
+# Sign-off's extraction found two hold buffers of the footprint that the
+# update keeps (HB2xp67) 3.6 ps over the 320 ps slew limit at SS, where the
+# stage's own extraction had them under it, so the top keeps 5% in hand.
+set eco_slew_margin 5
