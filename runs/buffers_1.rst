@@ -202,8 +202,8 @@ Run O by kind
 kind                                top 1.1  top 1.2  top ECO    top ECO    bank     bank     bank ECO    bank ECO
                                                       1.1        1.2        1.1      1.2      1.1         1.2
 ==================================  =======  =======  =========  =========  =======  =======  ==========  ==========
-hold buffers                        12,412   5,555    12,413     5,610      7,005    2,967    7,005       2,967
-load and slew buffers               7,252    388      7,544      436        0        0        0           0
+hold buffers                        12,412   5,555    12,413     5,612      7,005    2,967    7,005       2,967
+load and slew buffers               7,252    388      7,544      445        0        0        0           0
 timing rebuffers                    5,238    5,194    5,347      5,194      2,470    2,650    2,470       2,650
 long-wire buffers                   789      0        1,256      0          0        0        0           0
 port buffers, in                    605      713      605        713        649      649      649         649
@@ -215,7 +215,7 @@ inverters of the ECO's split cells  0        0        1,148      657        0   
 tie cells                           4        4        4          4          0        0        0           0
 synthesized logic                   28,741   28,355   28,741     28,355     23,037   22,971   23,037      22,971
 macros                              13       13       13         13         4        4        4           4
-all placed cells                    57,087   42,164   59,104     42,924     34,370   30,528   36,004      32,160
+all placed cells                    57,087   42,164   59,104     42,935     34,370   30,528   36,004      32,160
 ==================================  =======  =======  =========  =========  =======  =======  ==========  ==========
 
 Without the macros, as the targets count them, the top holds 42,151 placed
@@ -231,25 +231,27 @@ yellow, logic grey):
 
 .. image:: top_buffers_1_2.png
 
-The late kit update ECO on run O
---------------------------------
+The late kit update ECO on run O (run P)
+----------------------------------------
 
 ``make eco-bank`` and ``make eco-top`` on run O (cores 9 to 14 and 0 to
-7, eight threads), then ``make frozen-except``:
+7, eight threads), then ``make frozen-except``. The top's column is run P,
+the ECO with 5% of slew in hand (section Sign-off of run O):
 
 ===============================  ==============  ==============  ==============  ==============
 figure (the stage's own report)  bank 1.1        bank 1.2        top 1.1         top 1.2
 ===============================  ==============  ==============  ==============  ==============
 banned cells before              6,607           4,021           19,032          5,954
-setup / hold after (ps)          +25.0 / +12.8   +10.9 / +10.5   +1.1 / +3.5     +8.5 / +7.6
-moved cells ([frozen] except)    71              69              4,062           663
-placed cells after               36,004          32,160          59,104          42,924
+setup / hold after (ps)          +25.0 / +12.8   +10.9 / +10.5   +1.1 / +3.5     +8.3 / +8.0
+moved cells ([frozen] except)    71              69              4,062           665
+placed cells after               36,004          32,160          59,104          42,935
 ===============================  ==============  ==============  ==============  ==============
 
 The top's banned cells fell with its buffers: 5,297 BUFx2 against 17,884.
 On the ECO layouts ``make eco-clocks-top`` puts the port registers at most
-25.7 ps off the mean (bound 30 ps), and flat timing with the update's
-views passes (setup +10.9 ps at SS, hold +7.6 ps at FF, both modes).
+25.6 ps off the mean (bound 30 ps), and flat timing with the update's
+views passes (setup +10.9 ps at SS, hold +8.0 ps at FF, both modes), both
+on run P; run O's ECO gave 25.7 ps, +10.9 and +7.6 ps.
 
 Own checks on run O before sign-off
 -----------------------------------
@@ -264,6 +266,57 @@ Own checks on run O before sign-off
   M's top: PASS,
   setup +22.0 ps, hold +5.6 ps. With the crosstalk cure off no slew or
   load limit of the libraries or constraints is missed.
+
+Sign-off of run O
+-----------------
+
+``signoff run NAME.toml --record`` (signoff 1.6d, cores 8 to 14, ``-j 7``)
+on the four designs, one at a time, with our own checks on cores 0 to 7:
+first as one ``make signoff SIGNOFF_MODE=--record`` on run M, stopped when
+the top failed (the bracket names above), then by hand on runs O and P in
+the order that ``make signoff`` keeps. The bank and its ECO were not
+rebuilt after their runs, and their DEFs stayed byte-identical.
+
+The first top ECO sign-off (run O) failed its electrical check: two hold
+buffers that the ECO had turned from BUFx2 into the update's hold footprint
+(HB2xp67), ``hold16321`` driving an SRAM input and ``hold19422``, reached a
+slew of 323.6 ps at SS against 320 ps. The stage's own extraction had them
+under the limit, since sign-off's extraction counts via resistance. Run P
+repeats the top's ECO with 5% of slew kept in hand (``eco_slew_margin``);
+``hold16321`` becomes a BUFx3, the electrical check passes, and the ECO
+moves 665 cells instead of 663. The bank's ECO, which keeps no margin, came
+out the same.
+
+Sign-off figures, release 1.1 / 1.2 (``runs/signoff.csv`` of commit
+f7ad354 and now):
+
+==================  =====================  =====================  =====================  =====================
+figure, 1.1 / 1.2   bank                   bank_eco               top                    top_eco
+==================  =====================  =====================  =====================  =====================
+setup slack         +70.7 ps / +90.1 ps    +25.0 ps / +24.3 ps    +10.3 ps / +22.0 ps    +7.6 ps / +8.3 ps
+hold slack          +11.3 ps / +9.2 ps     +12.8 ps / +9.8 ps     +0.6 ps / +7.2 ps      +2.6 ps / +6.4 ps
+power at TT         31.46 mW / 31.45 mW    31.49 mW / 31.49 mW    187.81 mW / 187.10 mW  188.60 mW / 187.51 mW
+cell area           4,993 um2 / 4,686 um2  5,009 um2 / 4,701 um2  8,592 um2 / 7,387 um2  8,833 um2 / 7,432 um2
+wire length         251.1 mm / 257.6 mm    252.5 mm / 258.8 mm    913.3 mm / 827.9 mm    919.1 mm / 829.8 mm
+synth cells         23,646 / 23,646        23,646 / 23,646        28,753 / 28,861        28,753 / 28,861
+timed endpoints     25,298 / 25,298        25,298 / 25,298        56,612 / 56,612        56,612 / 56,612
+excepted endpoints  824 / 824              824 / 824              1,244 / 1,244          1,244 / 1,244
+exceptions          12 / 12                12 / 12                15 / 15                15 / 15
+==================  =====================  =====================  =====================  =====================
+
+Own checks on run O and its ECO (run P): scan shift through every chain at
+both levels, four-state reset, SLVT share (bank 18.9%, top 6.4% of logic
+cells), equivalence of both levels' netlists, flat timing in both modes at
+SS and FF, ``clocks-top`` (26.0 ps) and ``eco-clocks-top`` (25.6 ps),
+the gap check (9.50 um) and ``ir-levels`` (1.83% on VDD at ``u_bank0``,
+1.35% on VSS; ECO 1.85%) all pass, as do ``check-power-sources`` and
+``check-frozen-except``.
+
+Hold margins against sign-off's own routed slack (``make hold-margin-bank``
+and ``hold-margin-top`` with ``HOLD_SIGNOFF_ROOT=build/signoff``): the
+cover that each stage asks for is 5 and 7 ps in the bank, and 6, 6 and 6 ps
+at the top, equal to the margins in use. No endpoint that a stage left
+within its margin ends below 0.
 
 Not done or not run
 -------------------
