@@ -80,6 +80,26 @@ block. Every lookup and miss pin lies between y = 132.9 and 149.5 um except
 The position of every pin is in the pin order file of the hand-off views.
 
 
+Cells
+-----
+
+Release 1.2 counts, from the sign-off runs (synthesized and placed cells,
+fill, decap, taps and macros left out) and ``make cell-kinds`` (kinds):
+
+==================  ===========  =======  =======  ====================  ==========  =====
+level               synthesized  placed   hold     other repair and      after the   SRAMs
+                                          buffers  port buffers          ECO
+==================  ===========  =======  =======  ====================  ==========  =====
+bank (each of 4)    23,646       30,524   2,967    3,370                 32,156      4
+top (own logic)     28,861       42,151   5,555    6,423                 42,922      9
+whole block         123,445      164,247  17,423   19,903                171,546     25
+==================  ===========  =======  =======  ====================  ==========  =====
+
+The top's other buffers are 5,194 timing rebuffers, 388 load and slew
+buffers and 841 port buffers, and it holds 164 spare gates with their tie
+cells for a metal ECO. Release 1.1 placed 194,538 cells, with 40,432 hold
+buffers.
+
 Supply and bumps
 ----------------
 
@@ -111,19 +131,20 @@ same current.
 ===========================  ==========  ==========  ==================
 load                         power       current     run
 ===========================  ==========  ==========  ==================
-whole block                  187.8 mW    268.3 mA    top sign-off
-each bank                    31.46 mW    44.9 mA     bank sign-off
-four banks                   125.9 mW    179.8 mA    bank sign-off
+whole block                  187.1 mW    267.3 mA    top sign-off
+each bank                    31.45 mW    44.9 mA     bank sign-off
+four banks                   125.8 mW    179.7 mA    bank sign-off
 top's nine SRAMs             50.0 mW     71.4 mA     top sign-off
-top's cells and clocks       12.0 mW     17.1 mA     top sign-off
+top's cells and clocks       11.3 mW     16.1 mA     top sign-off
 ===========================  ==========  ==========  ==================
 
-On average that is 5.2 mA a VDD bump and 4.4 mA a VSS bump. The SRAM power
+On average that is 5.1 mA a VDD bump and 4.4 mA a VSS bump. The SRAM power
 is more than the specification assumes: the sign-off command adds the assumed
 power of each SRAM to the power of the SRAM's own Liberty view on the
 workload. The top's nine SRAMs load 50.0 mW, 21.0 mW assumed and 29.0 mW
 from Liberty, and each bank's four SRAMs 28.9 mW, 16.0 mW assumed and 12.9 mW
-from Liberty (release 1.1 sign-off runs, macro power by instance). The drop
+from Liberty (release 1.1 and 1.2 sign-off runs alike, macro power by
+instance). The drop
 figures are therefore conservative by 80.6 mW of SRAM power over the block.
 The activity comes from a run without cell delays (glitch power is left out),
 and no other corner was analysed, so the figures are estimates until the
@@ -146,18 +167,18 @@ ir-levels`` adds the top's drop at each bank's pins to the bank's own drop.
      - limit
      - run
    * - bank, from its pins to its cells
-     - 0.35% (2.4 mV)
-     - 0.27% (1.9 mV)
+     - 0.29% (2.0 mV)
+     - 0.29% (2.1 mV)
      - 1%
      - bank sign-off
    * - top, from the bumps to its cells and the banks' pins
      - 1.78% (12.4 mV, at the staging SRAM ``u_staging.u_side2``)
-     - 1.85% (12.9 mV, at a hold buffer at (133.1, 9.7) um)
+     - 1.89% (13.2 mV, at a hold buffer at (133.1, 8.6) um)
      - 2%
      - top sign-off
    * - top and bank added at the banks' pins, worst bank
-     - 1.89% (13.2 mV, ``u_bank0``)
-     - 1.32% (9.3 mV, ``u_bank3``)
+     - 1.83% (12.8 mV, ``u_bank0``)
+     - 1.35% (9.4 mV, ``u_bank3``)
      - 3% (21 mV)
      - top own checks
 
@@ -196,8 +217,8 @@ Insertion delay
 ^^^^^^^^^^^^^^^
 
 The top sign-off gives the mean clock arrival at the block's registers, from
-the clock pin, as 408.6, 304.3 and 244.9 ps for ``core_clk`` at SS, TT and FF,
-and 322.3, 242.7 and 196.6 ps for ``ring_clk``. Our own check ``make
+the clock pin, as 386.1, 287.8 and 232.1 ps for ``core_clk`` at SS, TT and FF,
+and 286.0, 217.0 and 177.6 ps for ``ring_clk``. Our own check ``make
 clocks-top`` on the same extracted layout (top own checks) gives the spread
 and the banks' clock pins. The bank's own arrival is the mean from its clock
 pin to its registers, which the bank's abstract writes beside each Liberty
@@ -206,19 +227,20 @@ view (5,821 ``core_clk`` and 64 ``ring_clk`` registers).
 ============  ======  ===============================  ==================  ================
 clock         corner  top's registers, mean (range)    banks' clock pins   bank's own
 ============  ======  ===============================  ==================  ================
-core_clk      SS      403.5 ps (381.1 to 424.9)        216.5 to 228.4 ps   199.3 ps
-core_clk      TT      299.5 ps (282.9 to 314.7)        159.8 to 171.8 ps   146.7 ps
-core_clk      FF      240.4 ps (226.3 to 254.8)        128.0 to 139.4 ps   117.8 ps
-ring_clk      SS      320.5 ps (314.7 to 322.5)        209.4 to 237.8 ps   101.3 ps
-ring_clk      TT      240.5 ps (237.7 to 241.9)        157.1 to 178.2 ps   74.7 ps
-ring_clk      FF      194.4 ps (193.2 to 195.5)        126.9 to 143.8 ps   59.5 ps
+core_clk      SS      381.9 ps (355.9 to 404.5)        175.5 to 189.9 ps   200.2 ps
+core_clk      TT      283.7 ps (265.7 to 299.7)        133.1 to 142.5 ps   147.4 ps
+core_clk      FF      228.3 ps (214.4 to 240.7)        109.0 to 115.8 ps   118.4 ps
+ring_clk      SS      284.8 ps (276.8 to 287.0)        174.4 to 178.7 ps   101.9 ps
+ring_clk      TT      215.7 ps (211.5 to 218.1)        133.6 to 137.9 ps   75.1 ps
+ring_clk      FF      176.2 ps (174.3 to 178.6)        110.3 to 114.4 ps   59.9 ps
 ============  ======  ===============================  ==================  ================
 
-The top puts one clock buffer in front of each bank's ``core_clk`` pin so that
-the banks' registers come level with its own. Timed flat with the banks'
-netlists, the banks' registers see ``core_clk`` 10.9 ps after the top's at SS
-(top own checks). The top sign-off reads a clock skew of 40.7 ps and a worst
-clock slew of 33.7 ps.
+The top puts sized buffers beside the banks' clock pins where that brings
+the banks' registers level with its own at SS and FF together (one BUFx6f on
+``u_bank2``'s ``core_clk``). The banks' registers then lie within 8.5 ps of
+the top's mean at every corner, the pin plus the bank's own mean against the
+table's mean. The top sign-off reads a clock skew of 46.1 ps and a worst
+clock slew of 46.9 ps.
 
 
 Timing views and corners
@@ -250,21 +272,21 @@ functional mode. Scan shift is timed from the shift SDC.
 =========================  ================  ===============  ===============
 figure                     SS                TT               FF
 =========================  ================  ===============  ===============
-top, func setup slack      +10.3 ps          +101.4 ps        +153.2 ps
-top, func hold slack       +6.2 ps           +6.3 ps          +0.6 ps
-top, shift setup slack     +5.48 ns          +5.63 ns         +5.71 ns
-bank, func setup slack     +70.7 ps
-bank, func hold slack                                         +11.3 ps
+top, func setup slack      +22.0 ps          +110.5 ps        +160.3 ps
+top, func hold slack       +21.5 ps          +13.1 ps         +7.2 ps
+top, shift setup slack     +5.54 ns          +5.67 ns         +5.74 ns
+bank, func setup slack     +90.1 ps
+bank, func hold slack                                         +9.2 ps
 =========================  ================  ===============  ===============
 
 The top figures are the top sign-off's, and the bank's are the bank sign-off's.
 The top sign-off times the banks by their Liberty views. Our own flat timing
 of the top with the four banks' netlists and parasitics passes in both modes,
-with a worst setup slack of +3.9 ps at SS and hold slack of +1.2 ps at FF
+with a worst setup slack of +29.6 ps at SS and hold slack of +4.7 ps at FF
 (top own checks). After the late kit update, with the update's Liberty and
-the ECO layouts of both levels, it gives +0.6 ps at SS and +2.8 ps at FF,
-and the top's port registers lie at most 26.6 ps off the mean at SS
-(release 1.1 record).
+the ECO layouts of both levels, it gives +10.9 ps at SS and +8.0 ps at FF,
+and the top's port registers lie at most 25.6 ps off the mean at SS
+(record *Release 1.2 layouts*).
 
 
 Port budgets
@@ -476,59 +498,59 @@ check that the ports, pins, outline, logic, clock tree and placement are kept
 ===============================  ===========  ===========
 figure                           before       after
 ===============================  ===========  ===========
-banned instances                 6,607        0
-setup slack, func SS             +70.7 ps     +25.0 ps
-hold slack, func FF              +11.3 ps     +12.8 ps
-static drop                      0.35%        0.37%
-power, workload at TT            31.46 mW     31.49 mW
-cells swapped in place                        4,973
-cells split (inverters added)                 1,634
-cells resized / moved                         6,607 / 71
-nets routed again                             7,326
+banned instances                 4,021        0
+setup slack, func SS             +90.1 ps     +24.3 ps
+hold slack, func FF              +9.2 ps      +9.8 ps
+static drop                      0.29%        0.32%
+power, workload at TT            31.45 mW     31.49 mW
+cells swapped in place                        2,389
+cells split (inverters added)                 1,632
+cells resized / moved                         4,021 / 69
+nets routed again                             7,546
 router violations, DRC                        0, 0
 ===============================  ===========  ===========
 
-The 71 cells moved are upsized buffers, each moved by the legalizer to the
-nearest free site. The bank's mean clock arrival after the ECO is 206.6,
-152.0 and 121.8 ps for ``core_clk`` at SS, TT and FF, and 102.3, 75.4 and
-60.1 ps for ``ring_clk``, 7.3 ps later than the base bank's for ``core_clk``
+The 69 cells moved are upsized buffers, each moved by the legalizer to the
+nearest free site. The bank's mean clock arrival after the ECO is 207.7,
+152.8 and 122.6 ps for ``core_clk`` at SS, TT and FF, and 102.9, 75.9 and
+60.4 ps for ``ring_clk``, 7.5 ps later than the base bank's for ``core_clk``
 at SS.
 
 The top's ECO
 ^^^^^^^^^^^^^
 
 The top's ECO runs the same stage on the top sign-off layout, with the banks'
-views from the bank's ECO. Most of its banned cells are ``BUFx2`` of setup
-and slew repair on long wires, so these take ``BUFx3`` in a free site beside
-them where there is one, rather than the slower hold-buffer footprint. After
-the first round, the router's own repair of the routed layout mends what
-the route lost, taking back any round that leaves a router violation, and
-what still misses is mended by cells of the same footprint. The top ECO
-sign-off passes under the update's Liberty and extraction rules:
+views from the bank's ECO. Most of its banned cells are ``BUFx2`` of hold
+and setup repair, so those of setup repair take ``BUFx3`` in a free site
+beside them where there is one, rather than the slower hold-buffer
+footprint. Its repair keeps 5% of slew in hand, since sign-off's extraction
+reads slews a little higher than the stage's own. After the first round,
+the router's own repair of the routed layout mends what the route lost,
+taking back any round that leaves a router violation, and what still misses
+is mended by cells of the same footprint. The top ECO sign-off passes under
+the update's Liberty and extraction rules:
 
 ===============================  ===========  ===========
 figure                           before       after
 ===============================  ===========  ===========
-banned instances                 19,032       0
-setup slack, func SS             +10.3 ps     +7.6 ps
-hold slack, func FF              +0.6 ps      +2.6 ps
-port register skew, SS           18.5 ps      24.2 ps
-static drop, VDD / VSS           1.78/1.85%   1.76/1.85%
-power, workload at TT            187.8 mW     188.6 mW
-cells swapped in place                        17,884
-buffers grown into a free site                6,629
-cells split (inverters added)                 1,148
-cells added / resized / moved                 2,017 / 19,227 / 4,062
-nets routed again                             14,499 and those of the routed repair
+banned instances                 5,954        0
+setup slack, func SS             +22.0 ps     +8.3 ps
+hold slack, func FF              +7.2 ps      +6.4 ps
+port register skew, SS           23.8 ps      23.1 ps
+static drop, VDD / VSS           1.78/1.89%   1.77/1.85%
+power, workload at TT            187.1 mW     187.5 mW
+cells swapped in place                        5,297
+buffers grown into a free site                1,320
+cells split (inverters added)                 657
+cells added / resized / moved                 771 / 5,955 / 665
+nets routed again                             5,057
 router violations, DRC                        0, 0
 ===============================  ===========  ===========
 
 The "before" column is the top sign-off run, timed with the kit's own
-Liberty and rules, on the layout with spare gates. The 4,062 moved cells are
-listed as exceptions of the frozen placement in the top's ECO configuration.
-Most moved one site; 574 buffers were placed by the legalizer where it found
-room, and the routed repair moved 130 cells. The 172 spare gates stay where
-they are, fixed, for a later metal ECO.
+Liberty and rules. The 665 moved cells are listed as exceptions of the
+frozen placement in the top's ECO configuration. The 164 spare gates stay
+where they are, fixed, for a later metal ECO.
 
 
 Open items and limits
@@ -564,10 +586,8 @@ work that was not done.
        strap is fed in the drop analysis.
      - bump list of the top's grid
    * - scan chains
-     - stitched in placement order, not reordered along the clock tree's
-       leaves. The flow can reorder them (about 6,700 fewer hold buffers at
-       the top), but a port register then missed the 30 ps bound after the
-       ECO, so the delivered design does not
+     - reordered along the clock tree's leaves at both levels; the chain
+       report lists each chain's flops in order
      - scan order record
    * - hand-off views
      - built by ``make handoff`` for all four designs. The top's LEF keeps
@@ -575,18 +595,18 @@ work that was not done.
        chip-level placement.
      - hand-off views
    * - whole ``make signoff``
-     - run as one command from a clean checkout, as a release
-       (``SIGNOFF_MODE=--release``): every sign-off and own check passes. Its
-       lock check had nothing to compare in a clone outside the folder of
-       the locked limits; ``signoff lock`` passes in the working checkout
-     - release 1.1 record
+     - run as one command from a clean checkout as a release for release
+       1.1. Release 1.2 passed the same sign-offs and own checks in
+       ``--record`` runs made step by step; its release run is not made yet
+     - release 1.1 record, record *Release 1.2 layouts*
    * - hand-off SPEF and Liberty
      - the SPEF has no via resistance, unlike the sign-off extraction, and
        moves the worst port slacks by up to 8.1 ps. With the kit's clock
        gate Liberty, OpenSTA leaves the gated registers unclocked in scan
        shift mode
      - hand-off views
-   * - top flow
-     - no hold margin below 15 ps was tried, and long nets over the banks got
-       no planned routes
-     - top sign-off record
+   * - crosstalk
+     - not analysed. The top's repair keeps to the libraries' and
+       constraints' slew and load limits and gives no net sharper edges
+       against crosstalk
+     - record *Release 1.2 layouts*

@@ -46,16 +46,16 @@ synthesized cells of a level at 1.5 times its planned size.
 ==========================  ================  ==================  ===============
 level                       synthesized       placed              SRAMs
 ==========================  ================  ==================  ===============
-bank (each of four)         23,646            34,366              4
-top (own logic)             28,753            57,551              9
-whole block                 123,337           195,015             25
+bank (each of four)         23,646            30,524              4
+top (own logic)             28,861            42,151              9
+whole block                 123,445           164,247             25
 specification's estimate    (none given)      about 290,000       25
 ==========================  ================  ==================  ===============
 
-The counts are sign-off's (synthesized and placed cells) from the runs
-recorded in ``runs/bank_signoff_2.rst`` and ``runs/top_signoff_2.rst``. The
-whole block holds about two thirds of the estimated placed cells and exactly
-the 25 SRAMs.
+The counts are sign-off's (synthesized and placed cells) from the release
+1.2 sign-off runs (record *Release 1.2 layouts*). The whole block holds
+about 57% of the estimated placed cells and exactly the 25 SRAMs. Release
+1.1 placed 195,000 cells, with 40,000 hold buffers.
 
 The sizing parameter is ``LANES``, the number of predecode lanes in a bank.
 The architects accept 8 to 32 and we use 32. It is a constant of the bank RTL
@@ -483,7 +483,7 @@ with no power of its own.
 
 The top's current is mostly the SRAMs': sign-off loads a 64x28 SRAM with 6 mA
 and a 256x64 or 64x256 SRAM with 9 mA, each through its M4 supply bars,
-while the top's 57,000 cells draw about 12 mW in all. The top's grid
+while the top's 42,000 cells draw about 11 mW in all. The top's grid
 therefore carries its current on the layers that hold no signals and
 thickens only over the SRAMs:
 
