@@ -20,76 +20,88 @@ east region, and the L2 ports, tracker and staging SRAMs in the south arm.
 
 ## State of the work
 
-Release 1.1 is commit e9cd6bc (the later commits up to f7ad354, which carries
-the tag `release-1.1` for convenience, add records and documents only). One
-command, `make signoff SIGNOFF_MODE=--release`, on a fresh clone of it built both
-levels and both late kit update ECOs from RTL, gave SIGNOFF PASS on bank,
-top, bank_eco and top_eco, each compared with the records of
-`runs/signoff.csv`, and passed every own check on both designs, the ECO's
-flat timing and clock balance included (record `runs/release_2.rst`;
-2 h 27 min on 15 cores). No check is open and `signoff/pending` is empty.
-Release 1.0 is commit 55dfbe1 (tag `release-1.0`); since then the top has spare gates over
-its arms (DR-11, `runs/top_spares.rst`) and its ECO was redone on that
-layout (`runs/eco_3.rst`).
+Release 1.2 cuts the buffers that release 1.1 carried, at their causes and
+with no RTL or bench change: scan chains ordered along the clock tree's
+leaves at both levels, hold margins measured stage by stage, and no
+crosstalk buffering at the top (record `runs/buffers_1.rst`, runs D to P).
+Its layouts are those of commit ba5d265 and give SIGNOFF PASS on bank, top,
+bank_eco and top_eco in `--record` runs (`runs/signoff.csv`), and every own
+check passes on both designs. The release run, one `make signoff
+SIGNOFF_MODE=--release` on a fresh clone placed where the lock check finds
+the locked files, has not been made yet, so release 1.2 is not released.
+
+Release 1.1 is commit e9cd6bc (the later commits up to f7ad354, which
+carries the tag `release-1.1` for convenience, add records and documents
+only): one `make signoff SIGNOFF_MODE=--release` on a fresh clone of it
+passed all four designs and every own check (record `runs/release_2.rst`,
+2 h 27 min on 15 cores). Release 1.0 is commit 55dfbe1 (tag `release-1.0`).
 
 ## Targets and measured results
 
-All figures are those of the release 1.1 run (`runs/release_2.rst`, commit
-e9cd6bc); its layouts are the same as those of the records
-`runs/bank_signoff_2.rst`, `runs/top_spares.rst`, `runs/eco_1.rst` and
-`runs/eco_3.rst`. Timing of the ECO is under the update's Liberty and
+Release 1.1's figures are those of its release run (commit e9cd6bc), and
+release 1.2's those of the `--record` runs of commit ba5d265 (runs O and P of
+`runs/buffers_1.rst`). Timing of the ECO is under the update's Liberty and
 extraction rules.
 
-| target (the specification's) | closed design | ECO (late kit update) |
+| target (the specification's) | release 1.1, closed / ECO | release 1.2, closed / ECO |
 |---|---|---|
-| core clock 1.15 GHz, setup at SS with OCV | bank +70.7 ps; top +10.3 ps | bank +25.0 ps; top +7.6 ps |
-| hold at FF | bank +11.3 ps; top +0.6 ps | bank +12.8 ps; top +2.6 ps |
-| port registers at the mean clock arrival (5% of the period) | bank 10.5 ps; top 18.5 ps at SS; top 19.9 ps against the plan's 30 ps, own check | bank 9.8 ps; top 24.2 ps at SS; top 26.6 ps against 30 ps, own check |
-| no banned cell after the update | | bank 0 of 6,607; top 0 of 19,032 |
-| static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.27%; top 1.78% / 1.85%; both levels at the banks' pins 1.89% / 1.32%, own check | bank 0.37%; top 1.76% / 1.85%; both levels at the banks' pins 1.91% / 1.34%, own check |
-| flat timing across the levels (own check) | setup +3.9 ps at SS, hold +1.2 ps at FF | setup +0.6 ps at SS, hold +2.8 ps at FF |
-| lookup latency at most 7 cycles | 7 | 7 |
-| fills accepted at least 980 per 1,000 cycles | 1000 | 1000 |
-| SLVT at most 28% of cells (own check) | bank 14.7%, top 6.6% | bank 15.5%, top 8.8%, whole block 13.5% of logic cells |
-| about 290,000 placed cells and 25 SRAMs (estimate) | whole block 123,337 synthesized and 194,538 placed cells (banks 4 x 23,646 / 34,366, top 28,753 / 57,074 with 344 spare and tie cells), 25 SRAMs | top 59,091 placed logic cells after the ECO |
-| L outline, 3:2 box less its north-east corner | 486 x 324 um box (157,464 um2 of die), notch 162 x 129.6 um | unchanged |
-| coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | same bench and RTL |
+| core clock 1.15 GHz, setup at SS with OCV | bank +70.7 / +25.0 ps; top +10.3 / +7.6 ps | bank +90.1 / +24.3 ps; top +22.0 / +8.3 ps |
+| hold at FF | bank +11.3 / +12.8 ps; top +0.6 / +2.6 ps | bank +9.2 / +9.8 ps; top +7.2 / +6.4 ps |
+| port registers at the mean clock arrival (5% of the period) | top 18.5 / 24.2 ps at SS; own check 19.9 / 26.6 ps against 30 | top 23.8 / 23.1 ps at SS; own check 26.0 / 25.6 ps against 30 |
+| no banned cell after the update | bank 0 of 6,607; top 0 of 19,032 | bank 0 of 4,021; top 0 of 5,954 |
+| static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.37%; top 1.85% / 1.85%; both levels 1.89% / 1.91% (own check) | bank 0.29% / 0.32%; top 1.89% / 1.85%; both levels 1.83% / 1.85% (own check) |
+| flat timing across the levels (own check) | setup +3.9 / +0.6 ps at SS, hold +1.2 / +2.8 ps at FF | setup +29.6 / +10.9 ps at SS, hold +4.7 / +8.0 ps at FF |
+| lookup latency at most 7 cycles; fills at least 980 per 1,000 cycles | 7; 1000 | 7; 1000 |
+| SLVT at most 28% of cells (own check) | bank 14.7%, top 6.6% | bank 18.9%, top 6.4% |
+| about 290,000 placed cells and 25 SRAMs (estimate) | 194,538 placed (banks 4 x 34,366, top 57,074), 25 SRAMs | 164,247 placed (banks 4 x 30,524, top 42,151), 25 SRAMs |
+| coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | the same (same bench and RTL) |
 | DRC and LVS | pass at both levels | pass at both levels |
-| no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.5 um, with spare gates on a lattice | 9.45 um |
+| no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.5 / 9.45 um | 9.50 / 9.50 um |
+
+The targets of the buffer work, on the closed design (placed cells without
+fill, decap, taps and macros; `make cell-kinds`):
+
+| figure | release 1.1 | target | release 1.2 | release 1.2 ECO |
+|---|---|---|---|---|
+| hold buffers, top | 12,412 | at most 6,200 | 5,555 | 5,612 |
+| hold buffers, each bank | 7,005 | at most 3,500 | 2,967 | 2,967 |
+| placed cells, top | 57,074 | at most 51,000 | 42,151 | 42,922 |
+| placed cells, each bank | 34,366 | at most 31,000 | 30,524 | 32,156 |
+| power at TT on the workload, one bank | 31.46 mW | lower | 31.45 mW | 31.49 mW |
+| power of the top's own cells and clocks | 11.96 mW | lower | 11.29 mW | 11.57 mW |
+
+The top's own power falls by 0.67 mW: 0.25 mW of clock, 0.55 mW of
+combinational logic and 0.13 mW more sequential power, or 0.32 mW internal,
+0.32 mW switching and 0.04 mW leakage (`scripts/power_kinds.py` on the
+sign-off runs). Each bank's power hardly moves (0.01 mW), because the hold
+buffers it lost sat mostly on scan hops, which the workload does not
+switch. The block's power is 187.1 mW at TT against 187.8 mW.
 
 ## Status
 
-Closed: both levels of the closed design and of its ECO give SIGNOFF PASS
-in one `make signoff` from a clean checkout, run as a release
-(`runs/release_2.rst`), and every own check passes on both designs.
-
 Open, each written down with its reason:
 
-- Class 4 of the closure work (buffer volume at the top) is partly done.
-  Scan chains reordered along the clock tree's leaves after the tree
-  (`flow/scan_order.tcl`) remove about 6,700 of the top's 12,412 hold
-  buffers and 3,800 of each bank's 7,005 with timing held, and the top's
-  ECO still closes in one round (`runs/scan_order_1.rst`). It is not in
-  the closed design: a port register (`u_tags.held`) ends on a weakly
-  driven clock branch and misses the plan's 30 ps, by 11.5 ps in the
-  top's ECO and by 30.2 ps with both levels reordered. With the tree's
-  slew target at 45 ps instead of 55 ps (run C) the ECO's clock balance
-  passes (24.4 ps), but the base layout's flat timing then misses hold by
-  2.6 ps at three ring node inputs. The hold margin
-  of the flow was not derived anew, and the long nets over the banks have
-  no planned routes.
+- Release 1.2 has no release run yet (above).
+- The hand-off SDC's own check (`make check-handoff-sdc`) compares with
+  sign-off's figures on sign-off's own extraction and Liberty copies. With
+  the hand-off SPEF, which is the flow's extraction without via resistance,
+  and the kit's Liberty, whose clock gates carry a condition on their clock
+  arc, the port figures differ by up to 8.1 ps and shift mode loses its
+  gated registers (integration notes, section Hand-off views).
+- A bank clock pin that needs less than one buffer's delay keeps up to
+  8.5 ps between its registers and the top's (`runs/buffers_1.rst`).
+- The finish stage's step that moves a clock gate one tree level higher has
+  not acted on any layout yet.
+- Crosstalk is not analysed, by sign-off or by us.
 - The top's own logic still gathers near the hub and the banks' pin edges;
   the spare gates fill the rest of the arms.
-- In the release run the sign-off's lock check had nothing to compare (the
-  clean clone lay outside the folder that holds the locked limits);
-  `signoff lock` in the working checkout passes at the same commit.
 
-The landing test `.ci/run` of commit c7443cf passed in 1,488 s (25 min) on
-the landing machine. A rehearsal on a fresh clone of commit e9cd6bc, with an
-empty HOME and all 15 cores (layout steps on 0 to 7, function checks on 8 to
-14), passed 13 of 13 steps in 1,246 s (21 min); the layout steps took 16
-minutes, since a clean build no longer builds each level twice. Later
-commits change records and documents only.
+The landing test `.ci/run` of commit ba5d265, rehearsed on a fresh clone
+with an empty HOME, passed 13 of 13 steps in 1,719 s (29 min), on a machine
+that ran the top ECO's sign-off on cores 8 to 14 at the same time, so its
+function checks shared their cores (release 1.1's rehearsal: 1,246 s). The
+layout steps took 17 minutes. Later commits change records, documents and a
+reporting script only.
 
 ## Building
 
@@ -113,10 +125,14 @@ at a time on `SIGNOFF_CPUS` beside the layout runs that do not feed it, and
 runs every own check on both designs; it fails if any of them fails.
 `SIGNOFF_MODE=--release` makes it a release run, which compares the
 figures with `runs/signoff.csv` and allows nothing open.
+`make hold-margin-bank` (and `-top`) compares, endpoint by endpoint, the
+hold slack that each stage's repair left with the routed slack, and `make
+cell-kinds`, `repair-image-top` and `repair-nets-top` count, draw and trace
+the buffers by kind. `make check-handoff-sdc` times each hand-off SDC in a
+session without the sign-off installation against sign-off's port figures.
 `.ci/run` is the landing test. Stages rerun when the content of their inputs
-or the thread count changes. A level whose settings hold `scan_order_by_leaf`
-has its scan chains reordered along the clock tree's leaves in the tree
-stage (`flow/scan_order.tcl`); neither level sets it yet.
+or the thread count changes. Both levels reorder their scan chains along the
+clock tree's leaves in the tree stage (`flow/scan_order.tcl`).
 
 The project needs these installed tools: the sign-off command `signoff`
 (which alone decides what is signed off), the synthesis, place-and-route,
