@@ -240,9 +240,9 @@ below names the check or run that closes it.
        29.0 mW of Liberty plus 21.0 mW assumed, each bank 12.9 plus 16.0)
    * - R-3
      - a tool's name outside tools/
-     - The make targets ``eqcheck-bank`` and ``eqcheck-top``, the CI steps
-       that called them and the Makefile's path into the tool's folder
-       named the equivalence tool.
+     - The make targets of the equivalence check, the CI steps that called
+       them and the Makefile's path into the tool's folder were named after
+       the equivalence tool.
      - low
      - The targets are ``equivalence-bank`` and ``equivalence-top``, and
        the stages script is named in the tools' make include.
