@@ -221,8 +221,8 @@ below names the check or run that closes it.
      - ``make check-handoff-sdc``: the port paths' worst setup and hold
        slack of every design, mode and corner, read in a session that
        cannot reach the helper, within 1 ps of sign-off's; it fails on
-       release 1.1's SDC (tests/cases). Release 1.1's four designs: 24 of
-       24 runs within 0.001 ps. With the hand-off SPEF and the kit's own
+       release 1.1's SDC (tests/cases). Release 1.1's and release 1.2's
+       four designs: 24 of 24 runs each within 0.001 ps. With the hand-off SPEF and the kit's own
        Liberty in place of the sign-off run's, the figures differ by up to
        8.1 ps and shift mode loses its gated registers (listed in the
        integration notes).

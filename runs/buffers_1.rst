@@ -312,6 +312,12 @@ the gap check (9.50 um) and ``ir-levels`` (1.83% on VDD at ``u_bank0``,
 1.35% on VSS; ECO 1.85%) all pass, as do ``check-power-sources`` and
 ``check-frozen-except``.
 
+``make handoff`` and ``make check-handoff-sdc`` on these layouts: each
+hand-off SDC, read without the sign-off installation, gives the port
+paths' worst setup and hold slack of its sign-off run within 0.001 ps in
+all 24 runs (four designs, two modes, three corners), on sign-off's own
+extraction and Liberty copies.
+
 Hold margins against sign-off's own routed slack (``make hold-margin-bank``
 and ``hold-margin-top`` with ``HOLD_SIGNOFF_ROOT=build/signoff``): the
 cover that each stage asks for is 5 and 7 ps in the bank, and 6, 6 and 6 ps
