@@ -163,7 +163,7 @@ ECO signed off again (record of the top's ECO on the spare-gate layout).
        most.
      - floorplan check after placement (fails any top-level strip without
        logic wider than 12 um)
-     - holds: ``make check-gaps-top`` finds at most 9.5 um without logic in the arms and channels of the routed top (was 42.8 um), and 9.45 um on the top's ECO, with 172 spare gates on an 8.64 um lattice where the top's own logic leaves the arms empty (spare gate record)
+     - holds: ``make check-gaps-top`` finds at most 9.5 um without logic in the arms and channels of the routed top of release 1.1 (was 42.8 um), and 9.45 um on the top's ECO; release 1.2's layouts at most 9.72 um, on the ECO as well, with 172 spare gates on an 8.64 um lattice where the top's own logic leaves the arms empty (spare gate record)
    * - DR-12
      - output ports were launched far from their pins
      - ``pf_*`` and ``fill_credit`` launched from the hub, 150 um from the

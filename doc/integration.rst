@@ -595,10 +595,10 @@ work that was not done.
        chip-level placement.
      - hand-off views
    * - whole ``make signoff``
-     - run as one command from a clean checkout as a release for release
-       1.1. Release 1.2 passed the same sign-offs and own checks in
-       ``--record`` runs made step by step; its release run is not made yet
-     - release 1.1 record, record *Release 1.2 layouts*
+     - run as one command from a clean checkout as a release for releases
+       1.1 and 1.2 (commit bd09e59: all four designs SIGNOFF PASS, lock check
+       included, every own check passed, 2 h 35 min on 15 cores)
+     - release 1.1 and 1.2 records
    * - hand-off SPEF and Liberty
      - the SPEF has no via resistance, unlike the sign-off extraction, and
        moves the worst port slacks by up to 8.1 ps. With the kit's clock

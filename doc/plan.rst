@@ -371,8 +371,8 @@ of each arm takes ECO spare gates on a lattice of 8.64 um, laid down on the
 routed top before fill. A lattice point gets a spare gate (NAND2, NOR2, INV
 or BUF in turn, its inputs on a tie-low cell beside it) unless logic or a
 macro lies within 1.08 um of it. Every point then has logic close by, which
-bounds a square without logic to about 10.8 um; the routed top measures
-9.5 um and its ECO 9.45 um. The spares are fixed and marked dont-touch, and
+bounds a square without logic to about 10.8 um; the routed top of release
+1.1 measures 9.5 um and its ECO 9.45 um, release 1.2's top and ECO 9.72 um. The spares are fixed and marked dont-touch, and
 only their tie nets are routed, so the routed top keeps its wires and
 timing. The ECO leaves them in place.
 
@@ -617,9 +617,10 @@ Both levels are built from RTL to GDS by ``make bank`` and ``make top``, and
 taken through the late kit update by ``make eco-bank`` and ``make eco-top``.
 ``make signoff`` runs the sign-off command on the bank, the top, the bank's
 ECO and the top's ECO in that order, and then our own checks on both
-designs. All four give SIGNOFF PASS. Open at the time of writing, in
-``signoff/pending`` with its figure:
-
-* plain channels at most 12 um (design review row DR-11): the routed top
-  has squares without logic of 39.7 um in the north arm and 42.8 um in the
-  horizontal channel's west arm
+designs. All four give SIGNOFF PASS, and ``signoff/pending`` lists
+nothing. Release 1.2's release run, one ``make signoff
+SIGNOFF_MODE=--release`` from a fresh clone, is recorded in the record
+*Release 1.2: one make signoff from a clean checkout*. The plain channels of
+design review row DR-11 are closed by the spare-gate lattice: the widest
+square without logic in an arm is 9.72 um against 12 um (``make
+check-gaps-top``).

@@ -192,7 +192,8 @@ end caps there as logic, since their cell class is not plain ``CORE``, so
 the lattice column beside each bank never got spares, and the buffers that
 used to fill that strip are gone. Run O counts the end caps as the other
 physical cells. It places 164 spare gates instead of 161, the widest gap is
-9.50 um, and every other figure is run N's. Run O's layouts are the release
+9.72 um (west arm, at the die's west edge; the north arm's is 9.50 um), and
+every other figure is run N's. Run O's layouts are the release
 1.2 layouts.
 
 Run O by kind
@@ -260,8 +261,8 @@ Own checks on run O before sign-off
   +17.1 ps at SS and +4.7 ps at FF.
 - ``make clocks-top``: port registers at most 26.0 ps off the mean
   (``u_reset.u_core_sync.meta``, early), bound 30 ps.
-- ``make check-gaps-top``: widest gap without logic 9.50 um, on the ECO as
-  well (runs I to M were not checked for gaps).
+- ``make check-gaps-top``: widest gap without logic 9.72 um in the west
+  arm and on the ECO as well (the north arm's: 9.50 and 9.45 um) (runs I to M were not checked for gaps).
 - ``signoff run signoff/top.toml --only electrical,slack,clocks`` on run
   M's top: PASS,
   setup +22.0 ps, hold +5.6 ps. With the crosstalk cure off no slew or
@@ -308,7 +309,7 @@ Own checks on run O and its ECO (run P): scan shift through every chain at
 both levels, four-state reset, SLVT share (bank 18.9%, top 6.4% of logic
 cells), equivalence of both levels' netlists, flat timing in both modes at
 SS and FF, ``clocks-top`` (26.0 ps) and ``eco-clocks-top`` (25.6 ps),
-the gap check (9.50 um) and ``ir-levels`` (1.83% on VDD at ``u_bank0``,
+the gap check (9.72 um) and ``ir-levels`` (1.83% on VDD at ``u_bank0``,
 1.35% on VSS; ECO 1.85%) all pass, as do ``check-power-sources`` and
 ``check-frozen-except``.
 

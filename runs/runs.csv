@@ -56,3 +56,7 @@ buffers_O_bank,bank,final,0.000,0.000,0.010,0,0,15965.7,runs/buffers_1.rst
 buffers_O_top,top,final,0.000,0.000,0.007,0,0,155719.1,runs/buffers_1.rst
 buffers_O_bank_eco,bank,eco,0.000,0.000,0.011,0,0,15965.7,runs/buffers_1.rst
 buffers_O_top_eco,top,eco,0.000,0.000,0.008,0,0,155719.1,runs/buffers_1.rst
+release_3_bank,bank,signoff,0.000,0.000,0.009,0,0,15965.7,runs/release_3.rst
+release_3_bank_eco,bank,signoff,0.000,0.000,0.010,0,0,15965.7,runs/release_3.rst
+release_3_top,top,signoff,0.000,0.000,0.007,0,0,155719.1,runs/release_3.rst
+release_3_top_eco,top,signoff,0.000,0.000,0.006,0,0,155719.1,runs/release_3.rst

@@ -24,11 +24,13 @@ Release 1.2 cuts the buffers that release 1.1 carried, at their causes and
 with no RTL or bench change: scan chains ordered along the clock tree's
 leaves at both levels, hold margins measured stage by stage, and no
 crosstalk buffering at the top (record `runs/buffers_1.rst`, runs D to P).
-Its layouts are those of commit ba5d265 and give SIGNOFF PASS on bank, top,
-bank_eco and top_eco in `--record` runs (`runs/signoff.csv`), and every own
-check passes on both designs. The release run, one `make signoff
-SIGNOFF_MODE=--release` on a fresh clone placed where the lock check finds
-the locked files, has not been made yet, so release 1.2 is not released.
+Release 1.2 is commit bd09e59 (its layouts are those of the flow of commit
+ba5d265; the commits between add records, documents and a reporting
+script). One `make signoff SIGNOFF_MODE=--release` on a fresh clone of it,
+placed where the lock check finds the locked limits and testbench, gave
+SIGNOFF PASS on bank, bank_eco, top and top_eco, lock check included, and
+passed every own check on both designs, with the figures of
+`runs/signoff.csv` (record `runs/release_3.rst`, 2 h 35 min on 15 cores).
 
 Release 1.1 is commit e9cd6bc (the later commits up to f7ad354, which
 carries the tag `release-1.1` for convenience, add records and documents
@@ -39,7 +41,8 @@ passed all four designs and every own check (record `runs/release_2.rst`,
 ## Targets and measured results
 
 Release 1.1's figures are those of its release run (commit e9cd6bc), and
-release 1.2's those of the `--record` runs of commit ba5d265 (runs O and P of
+release 1.2's those of its release run (commit bd09e59, `runs/release_3.rst`),
+equal to those of the `--record` runs of its layouts (runs O and P of
 `runs/buffers_1.rst`). Timing of the ECO is under the update's Liberty and
 extraction rules.
 
@@ -56,7 +59,7 @@ extraction rules.
 | about 290,000 placed cells and 25 SRAMs (estimate) | 194,538 placed (banks 4 x 34,366, top 57,074), 25 SRAMs | 164,247 placed (banks 4 x 30,524, top 42,151), 25 SRAMs |
 | coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | the same (same bench and RTL) |
 | DRC and LVS | pass at both levels | pass at both levels |
-| no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.5 / 9.45 um | 9.50 / 9.50 um |
+| no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.50 / 9.45 um | 9.72 / 9.72 um |
 
 The targets of the buffer work, on the closed design (placed cells without
 fill, decap, taps and macros; `make cell-kinds`):
@@ -81,7 +84,11 @@ switch. The block's power is 187.1 mW at TT against 187.8 mW.
 
 Open, each written down with its reason:
 
-- Release 1.2 has no release run yet (above).
+- The bench, locked at release 1.1, lets one mutant of the top survive:
+  bit 11 of staging link 61 held at 1, a bit of the write stamp that picks
+  the oldest staged line across banks. Its staging checks do not catch a
+  wrong choice there. The bank's one survivor changes `held_full`'s capture
+  to a value that cannot differ (`runs/release_3.rst`).
 - The hand-off SDC's own check (`make check-handoff-sdc`) compares with
   sign-off's figures on sign-off's own extraction and Liberty copies. With
   the hand-off SPEF, which is the flow's extraction without via resistance,
