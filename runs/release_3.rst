@@ -269,5 +269,33 @@ Notes from the runs
   arm's (9.50 um) as the widest; it now gives both.
 - Not run in this command: ``make handoff`` and ``make check-handoff-sdc``
   (run on the same layouts before, record *Release 1.2 layouts: hold and
-  repair buffers cut at their causes*), and
-  the landing test ``.ci/run``, which was rehearsed separately (README).
+  repair buffers cut at their causes*), and the landing test ``.ci/run``,
+  rehearsed after it (below).
+
+Landing test rehearsal
+----------------------
+
+``.ci/run`` on another fresh clone of bd09e59, beside the locked files,
+with an empty HOME and an empty build folder, after the release run and
+with nothing else running: 13 of 13 steps passed in 1,445 s.
+
+=====================  ========  ==========================================
+step                   seconds   cores
+=====================  ========  ==========================================
+bank-flow              93        0 to 7
+bank-early             61        0 to 7
+bank-floorplan-check   1         0 to 7
+bank-layout            125       0 to 7
+bank-equivalence       43        0 to 7
+top-flow               154       0 to 7
+top-early              77        0 to 7
+top-power-sources      2         0 to 7
+top-layout             495       0 to 7
+top-gaps               3         0 to 7
+top-equivalence        40        0 to 7
+top-function           1,023     8 to 14, beside the layout steps
+bank-function          422       8 to 14, after top-function
+=====================  ========  ==========================================
+
+The lock checks of the early and function steps passed here, since the
+clone lay beside the locked files; in a clone elsewhere they are N/A.

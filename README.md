@@ -103,12 +103,11 @@ Open, each written down with its reason:
 - The top's own logic still gathers near the hub and the banks' pin edges;
   the spare gates fill the rest of the arms.
 
-The landing test `.ci/run` of commit ba5d265, rehearsed on a fresh clone
-with an empty HOME, passed 13 of 13 steps in 1,719 s (29 min), on a machine
-that ran the top ECO's sign-off on cores 8 to 14 at the same time, so its
-function checks shared their cores (release 1.1's rehearsal: 1,246 s). The
-layout steps took 17 minutes. Later commits change records, documents and a
-reporting script only.
+The landing test `.ci/run` of release 1.2 (commit bd09e59), rehearsed on a
+fresh clone with an empty HOME and nothing else running, passed 13 of 13
+steps in 1,445 s (24 min); its layout steps took 18 minutes, its function
+checks (lock, design, bench, coverage, mutants) 24 minutes beside them on
+cores of their own. Release 1.1's rehearsal took 1,246 s.
 
 ## Building
 
