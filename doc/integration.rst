@@ -267,7 +267,11 @@ is written from the routed database and its parasitics, with propagated clocks,
 from the functional SDC less its ``set_driving_cell`` lines, because a driving
 cell on the clock ports would be counted into every arc. The ECO's views are
 written the same way under the late kit update. The Liberty views describe
-functional mode. Scan shift is timed from the shift SDC.
+functional mode. Scan shift is timed from the shift SDC. In release 1.2's
+bank views (release run of commit bd09e59) the first table entry of the 142
+clock-to-output arcs runs from 192.6 to 359.9 ps at SS, from 138.0 to
+266.6 ps at TT and from 106.3 to 213.9 ps at FF, so the fast view carries
+the fast corner's delays.
 
 =========================  ================  ===============  ===============
 figure                     SS                TT               FF
