@@ -62,7 +62,10 @@ extraction rules.
 | no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.50 / 9.45 um | 9.72 / 9.72 um |
 
 The targets of the buffer work, on the closed design (placed cells without
-fill, decap, taps and macros; `make cell-kinds`):
+fill, decap, taps and macros; `make cell-kinds`). Release 1.1's counts are
+those of its layouts (commit e9cd6bc, `runs/scan_order_1.rst`), release
+1.2's those of runs O and P (`runs/buffers_1.rst`), whose layouts the
+release run of commit bd09e59 rebuilt bit for bit:
 
 | figure | release 1.1 | target | release 1.2 | release 1.2 ECO |
 |---|---|---|---|---|
