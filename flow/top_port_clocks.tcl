@@ -121,46 +121,4 @@ foreach pin $register_pins {
 }
 puts [format "Mean clock arrival %.1f ps at SS, %d port registers moved to other leaves" $mean $moved]
 
-# Clock gates in front of port registers
-# A register behind a clock gate can only move among the gate's own leaves.
-# Where the gate's port registers still arrive late on the routed wires,
-# the gate takes its clock one tree level higher, which brings its whole
-# group earlier by that level's delay, if the group then lies nearer the
-# mean.
-if {$port_clock_finish} {
-  set gate_offsets [dict create]
-  foreach pin $register_pins {
-    if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
-    set time [late_arrival $clock $pin]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$time eq "" || ![dict exists $leaves $net]} continue
-    set source [lindex [dict get $leaves $net] 4]
-    set gate [[block] findInst $source]
-    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
-    dict lappend gate_offsets $source [expr {$time - $mean}]
-  }
-  dict for {source offsets} $gate_offsets {
-    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
-    if {$worst <= $target} continue
-    set clock_pin [[[block] findInst $source] findITerm CLK]
-    set net [$clock_pin getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set driver_input [[$driver getInst] findITerm A]
-    set level_delay [expr {[late_arrival $clock [get_pins [$driver getName]]] \
-      - [late_arrival $clock [get_pins [[$driver getInst] getName]/A]]}]
-    set moved_worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $level_delay)} }]]
-    if {$moved_worst >= $worst} {
-      puts [format "Clock gate %s: port registers up to %.1f ps off the mean, %.1f ps one level higher; stays" $source $worst $moved_worst]
-      continue
-    }
-    set parent [$driver_input getNet]
-    dict set port_clock_nets [$net getName] $net
-    dict set port_clock_nets [$parent getName] $parent
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    puts [format "Clock gate %s: port registers up to %.1f ps off the mean, moved one level higher to %s (about %.1f ps)" \
-      $source $worst [$parent getName] $moved_worst]
-  }
-}
 if {!$port_clock_finish} { odb::dbBoolProperty_create [block] port_clocks_balanced 1 }
