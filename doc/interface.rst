@@ -9,9 +9,9 @@ the configuration registers. It is written to be verified from. Sizes and
 derivations are in the plan.
 
 Edges are counted on ``core_clk`` unless ``ring_clk`` is named. "Sampled at
-edge N" means the value present just before rising edge N. A lookup, miss or
-fill is a *transfer* when its valid input is 1 at a sampling edge and the
-block is out of reset.
+edge N" means the value present just before rising edge N, and cycle N is
+the cycle that ends at edge N. A lookup, miss or fill is a *transfer* when
+its valid input is 1 at a sampling edge and the block is out of reset.
 
 
 Clocks and modes
@@ -163,12 +163,12 @@ SRAMs free for inserts. This register never changes an answer.
 Lookups and inserts on one set
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The order of a lookup and an insert in flight on the same set is free: the
-lookup sees the set either before or after the insert. An insert that finds
-its bank idle (no lookup to the bank, empty input buffer) is seen by every
-lookup sampled 24 or more edges after its fill was sampled at the fill port,
-as long as the staging buffer was empty. Lookups always win a bank's SRAMs,
-so an insert into a bank that reads its SRAMs every cycle waits.
+Whether a lookup sees an insert follows from the cycle in which the insert
+is written (section Insert timing). An insert that finds its bank idle (no
+lookup to the bank, empty input buffer) is seen by every lookup sampled 7
+or more edges after its fill was sampled at the fill port, as long as the
+staging buffer was empty. Lookups always win a bank's SRAMs, so an insert
+into a bank that reads its SRAMs every cycle waits.
 
 
 Fills, credits and tags
@@ -183,6 +183,14 @@ the L2 holds none before them. The block returns one credit for each fill
 that bypassed staging, each staged line that has left staging, and each fill
 dropped for its tag. It grants at most one credit a cycle, and queues the
 rest.
+
+The queue holds 64 credits in cycle E4, the first cycle out of reset. In
+every cycle that starts with credits queued, one leaves the queue and
+``fill_credit`` is 1 in the next cycle. A credit returned in a cycle joins
+the queue at the end of that cycle. A fill sampled at edge N returns its
+credit in cycle N+2 when it bypasses staging or is dropped for its tag, and a
+staged line returns its credit in the cycle in which it is read from
+staging.
 
 The block counts the credits that the L2 holds (granted, less fills
 sampled). A fill sampled while that count is 0 is dropped and counted
@@ -204,14 +212,51 @@ bank ``vline[1:0]``.
 Bypass and staging
 ^^^^^^^^^^^^^^^^^^
 
-A fill whose bank has a free input slot is sent to the bank directly
-(bypass), even while older lines for that bank wait in staging. Otherwise it
-is written into the 64-entry staging buffer. In each cycle in which the
-staging buffer is not written, the oldest staged line whose bank has a free
-slot is read and sent. At most one line a cycle goes to each bank, so a bypass
-and a staged line in one cycle go to two different banks, and a bypass to a
-bank comes before a staged line for it. The order of inserts into one bank is
-free.
+The top counts the free input slots of each bank (four after a core reset,
+section Bank partition ports). A fill sampled at edge N that keeps its
+credit and tag reaches the fill decision in cycle N+2. It goes to its bank
+directly (bypass) when the bank has a free slot and no staged line for that
+bank was read in cycle N+1, even while older lines for that bank wait in
+staging. A bypass takes a slot, and the bank samples the line at edge N+3.
+Otherwise the line is written into the 64-entry staging buffer at the end
+of cycle N+2.
+
+In each cycle in which the staging buffer is not written, one staged line is
+read if any bank is eligible. Bank ``b`` is eligible in cycle ``t`` when it
+has lines in staging, no staged line for it was read in cycle ``t-1``, and it
+has more free slots than the bypass of cycle ``t`` takes from it (a bank
+with a bypass in cycle ``t`` needs two). The lines of one bank leave staging
+in the order in which they were written, so only the oldest line of each
+bank, its *head*, competes. The read takes a slot of its own bank and
+returns its credit in cycle ``t``, and the bank samples the line at edge
+``t+2``. A bypass and a staged line for one bank in one cycle thus reach the
+bank one cycle apart, the bypass first.
+
+Among the eligible heads the oldest is read. Each staged line carries a
+seven-bit stamp, the number of lines written into staging since the core
+reset modulo 128, so the first line has stamp 0. Head A is older than head B
+when B's stamp minus A's stamp, modulo 128, lies between 1 and 63. This
+gives one oldest head whenever the eligible heads were written within 63
+staging writes of each other. Only a line that waits while 64 or more newer
+lines are written into staging can fall outside that window, because its
+bank had no slot or other heads were older. The order among heads outside
+the window is free, but a cycle without a staging write still reads exactly
+one line when a bank is eligible, and the read takes a slot of that line's
+bank only.
+
+An example with three eligible banks, where stamps wrap:
+
+=====  ==================================  ==================
+cycle  heads of eligible banks (stamp)     read
+=====  ==================================  ==================
+t      bank 0 (120), bank 1 (2), bank 2    bank 0, stamp 120
+       (10)
+t+1    bank 1 (2), bank 2 (10)             bank 1, stamp 2
+t+2    bank 0 (121), bank 2 (10)           bank 0, stamp 121
+=====  ==================================  ==================
+
+Bank 0 is not eligible in cycle t+1, and bank 1 in cycle t+2, because each
+had a line read in the cycle before.
 
 Cases on one line or resource:
 
@@ -220,10 +265,53 @@ case                                    outcome
 ======================================  =====================================================
 the same line filled twice              both are inserted, the second overwrites the first's way
 lookup and insert on one set            lookup sees the set before or after the insert
-bypass and staged line for one bank     the bypass goes first, the staged line waits a cycle
+bypass and staged line for one bank     the bypass reaches the bank first, the staged line a cycle later
 two fills for one bank in one cycle     impossible: the fill port takes one fill a cycle
 fill while staging is full              cannot happen while credits are kept (64 credits)
 ======================================  =====================================================
+
+Insert timing
+^^^^^^^^^^^^^
+
+A bank's lines pass its four-slot input buffer, a predecode stage and an
+entry register, from which each line is written into the SRAMs with a tag
+read and a write. The stages hold one line each, and a bank inserts its lines
+in the order in which it sampled them. While the bank's
+``CONFIG.insert_enable`` is 1, a line moves as follows:
+
+==================  ======================================================================
+stage               rule
+==================  ======================================================================
+input buffer        a line sampled by the bank at edge ``u`` is in the buffer from cycle ``u+1``
+predecode           the oldest buffered line moves in at the end of cycle ``k`` when predecode
+                    is empty in cycle ``k`` or its line moves on in cycle ``k``
+entry               a line that entered predecode at the end of cycle ``k`` moves on at the end
+                    of cycle ``k+2`` or later, in the first cycle in which the entry register is
+                    empty or written
+tag read, write     the entry takes the first cycle without a lookup read of the bank's SRAMs
+                    for its tag read and the next such cycle for its write
+slot                a line that leaves the buffer in cycle ``k`` frees its slot for the top
+                    from cycle ``k+3``
+==================  ======================================================================
+
+A lookup sampled at edge ``L`` reads the SRAMs of its bank in cycle ``L+2``,
+unless the bank's ``lookup_enable`` is 0 or the lookup repeats the line of
+the last lookup that read them, with no insert written into that line's set
+since. An insert written in cycle ``w`` is seen by every lookup sampled at
+edge ``w-1`` or later, and by none sampled earlier. With ``insert_enable``
+at 0 the oldest buffered line leaves the buffer in every cycle and is
+discarded, and the lines already past the buffer are still written.
+
+In an idle bank a line read from staging in cycle ``t`` is sampled by the
+bank at edge ``t+2``, enters predecode at the end of cycle ``t+3`` (its slot
+is free for the top from cycle ``t+6``), reaches the entry register at the
+end of cycle ``t+5``, and is read in cycle ``t+6`` and written in cycle
+``t+7``, so lookups sampled at edge ``t+6`` or later see it. A fill sampled
+at edge N that bypasses staging is written in cycle N+8 and seen by lookups
+sampled at edge N+7 or later.
+
+These rules hold while the configuration is steady. A configuration write
+takes effect at an edge that the ring's clock crossing decides.
 
 Sustained rate
 ^^^^^^^^^^^^^^
