@@ -30,6 +30,11 @@ CLOCK_REPORT = $(PIN_CHECK_CPUS) $(PNR_TOOL) -exit scripts/top_clock_report.tcl
 # common path pessimism from it, and was 25 ps off sign-off's port slacks.
 HANDOFF_STA = $(PIN_CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/handoff_port_timing.tcl
 
+# Parasitics of the hand-off views, in OpenROAD's extraction, which sign-off
+# runs. laypnr's own extraction put the bank's capacitance 8.7% over
+# sign-off's and took no resistance from the cut layers.
+HANDOFF_EXTRACT = $(PIN_CPUS) openroad -no_init -no_splash -threads 1 -exit
+
 # Equivalence. The synthesis of tools/synth.tcl is run again with its inner
 # stages kept as hints; it writes the same netlist as the flow's.
 EQ_TOOL = eqcheck
