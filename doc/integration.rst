@@ -417,10 +417,12 @@ LEF                        ``<cell>.lef``                          abstract with
 Liberty                    ``<cell>_SS.lib``, ``<cell>_TT.lib``,   timing at SS, TT and FF, one session a corner
                            ``<cell>_FF.lib``
 netlist                    ``<cell>.v``                            final Verilog netlist, scan chains stitched
-SPEF                       ``<cell>_SS.spef``,                     parasitics of the final layout, one file a corner
-                           ``<cell>_TT.spef``, ``<cell>_FF.spef``
+SPEF                       ``<cell>_SS.spef``,                     parasitics of the final layout as sign-off extracts
+                           ``<cell>_TT.spef``, ``<cell>_FF.spef``  them, with via resistance, one file a corner
 SDC                        ``<cell>_func_<corner>.sdc``,           constraints for functional mode and for scan shift
                            ``<cell>_shift_<corner>.sdc``           at SS, TT and FF, port budgets resolved
+clock gates                ``asap7sc7p5t_SEQ_<flavour>_<corner>``  the kit's sequential Liberty of LVT and SLVT at each
+                           ``_nldm_220123_icg.lib``                corner, the clock gates' clock arc without its condition
 pin order                  ``<cell>_pins.csv``                     every pin with its direction, edge, layer, position
                                                                    and order along the edge
 checksums                  ``MANIFEST``                            MD5 of every file of the folder
@@ -434,9 +436,28 @@ of ``bank`` (or ``bank_eco`` for ``top_eco``). The SRAMs are the kit's
 abstract macros, which have no layout of their own, so the GDS holds an empty
 cell for each SRAM type, to be replaced by the chip's memories.
 
-The base design is extracted with the kit's one set of rules, which serves
-every corner, so its three SPEF files are the same. The ECO's are the same
-file too, extracted with the late kit update's rules.
+The SPEF is extracted from the final DEF as sign-off extracts the layout,
+by OpenROAD with the kit's extraction rules (the late kit update's for an
+ECO) and with the via resistance of the kit's layer RC script
+(``$PLATFORM/setRC.tcl``), which the technology LEF does not give:
+
+=============  =============
+cut layer      resistance
+=============  =============
+V1, V2, V3     17.2 ohm
+V4, V5         11.8 ohm
+V6, V7         8.2 ohm
+V8             6.3 ohm
+=============  =============
+
+The signal wires end at M7, so no signal net crosses V9, for which the
+script has no value. The rules hold one model, which sign-off uses at every
+corner, so the three SPEF files of a design are the same. Each equals the
+sign-off run's own extraction of the layout except for its date line. Up
+to release 1.2 the hand-off SPEF was the flow's extraction, which has no
+via resistance and 8.7% more capacitance in the bank (46.96 pF against
+sign-off's 43.18 pF). Read with it, the bank ECO's worst functional setup
+slack at SS came out 13.3 ps off sign-off's, and its port paths 6.1 ps.
 
 Each SDC file holds the level's constraints for one mode and one corner,
 and a timer needs nothing else to read it. The port budgets count from the
@@ -452,18 +473,62 @@ a file names the sign-off run, the checksum of the DEF that the run read
 and the checksum of the database. ``make handoff`` stops where the sign-off
 run of a design read another layout or another version of the constraints.
 
-``make check-handoff-sdc`` times every file with the level's hand-off
-netlist in a timer session that cannot reach the sign-off helper, on the
-sign-off run's parasitics and Liberty. On the release 1.1 layouts the worst
-setup and hold slack of the port paths, by direction and clock, came within
-0.001 ps of the sign-off runs' at every mode and corner of the four
-designs. Read with the hand-off SPEF and the kit's Liberty as they are, the
-same files do not match sign-off, for two reasons. The flow's extraction
-leaves out the via resistance that the sign-off extraction adds, which
-moved the worst port slacks of the functional mode by up to 8.1 ps (the
-top's ECO at SS). The kit's clock gates also carry a condition on their
-clock arc under which OpenSTA leaves the registers behind them unclocked in
-scan shift mode. Sign-off times with that condition removed.
+Reading the views
+^^^^^^^^^^^^^^^^^
+
+A timer reads, for one design at one corner, the netlist, the corner's SPEF,
+the SDC of the mode and corner and the Liberty below, and propagates the
+clocks after the SDC (``set_propagated_clock [all_clocks]``). ``$PLATFORM``
+is ``$FLOW_HOME/platforms/asap7``, and ``<corner>`` is ``SS``, ``TT`` or
+``FF``. The standard cells are those of LVT and SLVT, in the files
+``asap7sc7p5t_<group>_<flavour>_<corner>_nldm_<date>.lib.gz`` for the groups
+AO (211120), INVBUF (220122), OA (211120) and SIMPLE (211120). The
+sequential cells come from the folder's ``_icg.lib`` copies, and the kit's
+``asap7sc7p5t_SEQ_*`` files must not be read beside them, since both
+define the same cells.
+
+==========  ================================  ================================  ======================================
+design      standard cells                    SRAMs                             other
+==========  ================================  ================================  ======================================
+bank        ``$PLATFORM/lib/NLDM``            ``$PLATFORM/lib/NLDM/``           ``bank/asap7sc7p5t_SEQ_*_<corner>``
+                                              ``fakeram_256x128.lib``           ``_nldm_220123_icg.lib``
+top         ``$PLATFORM/lib/NLDM``            ``$PLATFORM/lib/NLDM/``           ``top/asap7sc7p5t_SEQ_*_<corner>``
+                                              ``fakeram_256x64.lib``,           ``_nldm_220123_icg.lib``,
+                                              ``fakeram7_64x256.lib``,          ``bank/teruelo_bank_<corner>.lib``
+                                              ``fakeram7_64x28.lib``
+bank_eco    late kit update,                  as bank                           ``bank_eco/asap7sc7p5t_SEQ_*_<corner>``
+            ``build/kit_update/lib``                                            ``_nldm_220123_icg.lib``
+top_eco     late kit update,                  as top                            ``top_eco/asap7sc7p5t_SEQ_*_<corner>``
+            ``build/kit_update/lib``                                            ``_nldm_220123_icg.lib``,
+                                                                                ``bank_eco/teruelo_bank_<corner>.lib``
+==========  ================================  ================================  ======================================
+
+The late kit update (``make kit-update``) removes the banned cells from the
+kit's Liberty and keeps its sequential files as they are. The kit's clock
+gate ``ICGx1_ASAP7_75t_L``, which our RTL instantiates, gives its falling
+arc from ``CLK`` to ``GCLK`` the condition ``(ENA) + (!ENA * SE)``. With the
+kit's file, OpenSTA passes no rising edge through a gate while scan shift
+holds ``SE`` high, and leaves 5,604 of the bank's 5,885 registers
+unclocked in shift mode. Sign-off times them with that condition removed,
+and the ``_icg.lib`` copies, written by ``scripts/handoff_clock_gates.py``
+from the kit's files at every ``make handoff``, do the same. They equal
+sign-off's copies of the kit files except for their header.
+
+``make check-handoff`` reads a hand-off set as a chip integrator will and
+compares it with the four sign-off runs. For each design the MANIFEST must
+hold every file of the folder with its checksum, and every net of each
+SPEF must have sign-off's total capacitance and resistance within 0.1%.
+At every mode and corner a timer session (OpenSTA) then reads the files
+above and nothing of the sign-off installation. Any message while reading
+fails the run, except the kit's Liberty warning 1212 and the black boxes
+made for fill, decap and tap cells. The worst setup and hold slack of the
+whole design and of the port paths, by direction and clock, must come
+within 1 ps of the sign-off run's, the session must find as many registers
+as sign-off, and every register's clock pin must get both edges of a clock.
+The views of release 1.2's layouts pass in all 24 runs, with at most 0.001
+ps between any figure and sign-off's and no unclocked register. Release
+1.2's own hand-off set fails the same check (record *Hand-off views that
+time as sign-off*).
 
 The pin order file has the columns ``pin``, ``direction``, ``edge``,
 ``layer``, ``x_um``, ``y_um`` and ``order``. It is written from the final DEF.
@@ -594,21 +659,17 @@ work that was not done.
        report lists each chain's flops in order
      - scan order record
    * - hand-off views
-     - built by ``make handoff`` for all four designs. The top's LEF keeps
-       the notch free of obstructions, but the notch has not been tried in a
-       chip-level placement.
+     - built by ``make handoff`` for all four designs and read back by
+       ``make check-handoff`` in OpenSTA only. The ECOs' sets name the late
+       kit update's Liberty, which the hand-off folder does not carry. The
+       top's LEF keeps the notch free of obstructions, but the notch has not
+       been tried in a chip-level placement.
      - hand-off views
    * - whole ``make signoff``
      - run as one command from a clean checkout as a release for releases
        1.1 and 1.2 (commit bd09e59: all four designs SIGNOFF PASS, lock check
        included, every own check passed, 2 h 35 min on 15 cores)
      - release 1.1 and 1.2 records
-   * - hand-off SPEF and Liberty
-     - the SPEF has no via resistance, unlike the sign-off extraction, and
-       moves the worst port slacks by up to 8.1 ps. With the kit's clock
-       gate Liberty, OpenSTA leaves the gated registers unclocked in scan
-       shift mode
-     - hand-off views
    * - crosstalk
      - not analysed. The top's repair keeps to the libraries' and
        constraints' slew and load limits and gives no net sharper edges

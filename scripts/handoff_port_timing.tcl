@@ -1,5 +1,6 @@
-# Worst path of every endpoint of a hand-off view, timed in a plain session
-# from its netlist, Liberty, parasitics and SDC
+# Worst path of every endpoint of a hand-off view, and the clocks at its
+# registers, timed in a plain session from its netlist, Liberty, parasitics
+# and SDC
 
 # The hand-off SDC must stand on its own, so nothing of the sign-off
 # installation may be sourced here. The SDC is also searched for its path
@@ -43,15 +44,14 @@ foreach vt {L SL} { lappend libs {*}[kit_cell_libs $vt $tag] }
 foreach macro $macros { lappend libs [kit_macro_lib $macro] }
 lappend libs {*}$extra_libs
 
-# A folder that holds its own copy of a Liberty file, under the file's full
-# path, stands in for it.
-if {[info exists ::env(HANDOFF_LIBERTY_COPIES)] && $::env(HANDOFF_LIBERTY_COPIES) ne ""} {
-  set copies [file normalize $::env(HANDOFF_LIBERTY_COPIES)]
-  set libs [lmap lib $libs {
-    set copy $copies[file normalize $lib]
-    expr {[file exists $copy] ? $copy : $lib}
-  }]
-}
+# The hand-off folder's copy of a kit file, named after it with _icg,
+# stands in for it.
+set handoff_dir [file dirname [file normalize $netlist]]
+set libs [lmap lib $libs {
+  set copy $handoff_dir/[regsub {\.lib(\.gz)?$} [file tail $lib] ""]_icg.lib
+  expr {[file exists $copy] ? $copy : $lib}
+}]
+foreach lib $libs { puts "liberty $lib" }
 
 set missing {}
 foreach file [concat $libs [list $netlist $spef $sdc]] {
@@ -91,7 +91,8 @@ quietly [list read_sdc $sdc]
 set_propagated_clock [all_clocks]
 if {$read_messages} { abort "$read_messages messages while reading" }
 
-# Rows: side, endpoint, startpoint, slack (ps), launch and capture clock
+# Rows: side, endpoint, startpoint, slack (ps), launch and capture clock,
+# the worst path of every endpoint
 set_cmd_units -time ps
 set rows [open $rows_file.part w]
 set count 0
@@ -106,6 +107,13 @@ foreach side {max min} {
       [expr {$launch eq "" ? "-" : [get_name $launch]}] [expr {$capture eq "" ? "-" : [get_name $capture]}]] \t]
     incr count
   }
+}
+
+# Registers: clock pin, clocks that reach it, and the late arrival of each
+# clock edge there (-INF where no edge arrives)
+foreach pin [all_registers -clock_pins] {
+  puts $rows [join [list register [get_full_name $pin] [llength [get_property $pin clocks]] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] \t]
 }
 puts $rows end
 close $rows
