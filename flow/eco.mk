@@ -7,14 +7,14 @@
 eco_update_dir ?= $(BUILD_ROOT)/kit_update
 eco_update_ready := $(eco_update_dir)/READY
 eco_scripts := flow/eco.tcl flow/eco_setup.tcl flow/eco_edits.tcl
-bank_eco_abstract := $(abspath $(BUILD_ROOT))/bank_eco/abstract
+bank_eco_abstract := $(BUILD_ROOT)/bank_eco/abstract
 
 # Runs one ECO session: $(1) level, $(2) script, $(3) view of the abstract
 define eco_run
 	@mkdir -p $(BUILD_ROOT)/$(1)_eco/logs $(BUILD_ROOT)/$(1)_eco/reports
 	@echo "[$(1) eco] $(2) $(3)"
 	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco START_DIR=$(BUILD_ROOT)/$(1) KIT_UPDATE_DIR=$(eco_update_dir) \
-	  BANK_ABSTRACT_DIR=$(bank_eco_abstract) THREADS=$(THREADS) VIEW=$(3) PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
+	  BANK_ABSTRACT_DIR=$(abspath $(bank_eco_abstract)) THREADS=$(THREADS) VIEW=$(3) PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
 	  $(PNR) flow/$(2).tcl > $(BUILD_ROOT)/$(1)_eco/logs/$(2)$(if $(3),_$(3)).log 2>&1 \
 	  || { tail -30 $(BUILD_ROOT)/$(1)_eco/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 endef
