@@ -28,9 +28,9 @@ set eco_detour_ratio 1.5
 # with no router violation, so it runs in place of the detours.
 set eco_routed_repair 1
 
-# Sign-off's fast corner extracts at minimum RC and found one ring input 1.1
-# ps worse for hold than the stage's timer (-0.8 against +0.3 ps), so the
-# mending gives ends within 3 ps a hold buffer.
+# Sign-off's extraction found one ring input 1.1 ps worse for hold at FF
+# than the stage's timer (-0.8 against +0.3 ps), so the mending gives ends
+# within 3 ps a hold buffer.
 set eco_mend_hold_margin 3
 
 # Sign-off's extraction found two hold buffers of the footprint that the
