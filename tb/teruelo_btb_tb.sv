@@ -111,6 +111,7 @@ module teruelo_btb_tb;
 
   btb_model btb = new();
   prefetch_model prefetch = new();
+  fill_path path = new();
 
   // Address helpers
 
@@ -224,6 +225,8 @@ module teruelo_btb_tb;
 
   l2_entry_t l2_queue[$];
   l2_inject_t l2_injects[$];
+  int script_banks[$];
+  int script_starved = 0;
   bit l2_hold = 0;
   int l2_latency_min = 4;
   int l2_latency_max = 40;
@@ -253,17 +256,14 @@ module teruelo_btb_tb;
   longint lookup_history [4096];
   longint bank_history [BANKS][4096];
 
-  longint last_lookup_edge [BANKS];
-  longint last_fill_edge [BANKS];
+  // Fill path model upkeep: the last edge with fill path traffic, the first edge at which
+  // the model may come back in step, and how often it did
+  longint path_busy_edge = 0;
+  longint path_hold_edge = 0;
+  int path_resyncs = 0;
+  longint path_trace_edge = NEVER;
+  int path_probed = 0;
 
-  typedef struct {
-    longint stamp;
-    longint id;
-    logic [41:0] line;
-    bit eligible;
-  } deadline_t;
-
-  deadline_t deadlines[$];
   logic [41:0] inserted_lines[$];
   bit inserted_seen [logic [41:0]];
 
@@ -444,6 +444,18 @@ module teruelo_btb_tb;
     end
   endfunction
 
+  // The fill of the request that the L2 holds at index
+  function automatic void send_queued(int index);
+    logic [511:0] data;
+    logic [31:0] bitmap;
+    fill_content(l2_queue[index].pline, data, bitmap);
+    fill_valid = 1'b1;
+    fill_tag = l2_queue[index].tag;
+    fill_data = data;
+    fill_bitmap = bitmap;
+    l2_queue.delete(index);
+  endfunction
+
   task automatic drive_core();
     bit valid;
     logic [47:0] pc;
@@ -474,7 +486,21 @@ module teruelo_btb_tb;
     fill_tag = rng.next();
     fill_data = {16{rng.next()}};
     fill_bitmap = rng.next();
-    if (l2_injects.size() > 0 && (l2_injects[0].ignore_credit || l2_credits > 0)) begin
+    // A scripted cycle: a fill of any line of the bank the L2 holds, or none
+    if (script_banks.size() > 0) begin
+      pick = script_banks[0] < 0 || l2_credits == 0 ? -1 : -2;
+      if (pick == -2)
+        foreach (l2_queue[i])
+          if (pick < 0 && l2_queue[i].vline[1:0] == script_banks[0])
+            pick = i;
+      if (pick == -2)
+        script_starved++;
+      if (pick >= 0)
+        send_queued(pick);
+      void'(script_banks.pop_front());
+    end else if (l2_injects.size() > 0 && l2_injects[0].tag < 0) begin
+      void'(l2_injects.pop_front());
+    end else if (l2_injects.size() > 0 && (l2_injects[0].ignore_credit || l2_credits > 0)) begin
       fill_content(l2_injects[0].pline, data, bitmap);
       fill_valid = 1'b1;
       fill_tag = l2_injects[0].tag;
@@ -484,12 +510,7 @@ module teruelo_btb_tb;
     end else if (!l2_hold && l2_credits > 0 && core_rst_n) begin
       pick = l2_pick(next_edge);
       if (pick >= 0) begin
-        fill_content(l2_queue[pick].pline, data, bitmap);
-        fill_valid = 1'b1;
-        fill_tag = l2_queue[pick].tag;
-        fill_data = data;
-        fill_bitmap = bitmap;
-        l2_queue.delete(pick);
+        send_queued(pick);
         fills_offered++;
       end else if (measuring) begin
         measure_stalls++;
@@ -533,15 +554,27 @@ module teruelo_btb_tb;
     count_fills = 0;
     count_fills_dropped = 0;
     count_staged_low = 0;
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++)
       bank_lookups[b] = 0;
-      last_lookup_edge[b] = -1000;
-      last_fill_edge[b] = -1000;
-    end
-    deadlines.delete();
     inserted_lines.delete();
     inserted_seen.delete();
     registers_reset();
+  endfunction
+
+  // The model can no longer tell when the lines in flight are written: lookups may see them
+  // from 7 edges after their fill, and must once the block is quiet again.
+  function automatic void path_lose(string why);
+    path_line_t items[$];
+    path.lose(why, edge_count);
+    if (edge_count + 160 > path_hold_edge)
+      path_hold_edge = edge_count + 160;
+    if (core_in_reset)
+      return;
+    path.pending(items);
+    foreach (items[i])
+      if (items[i].id >= 0)
+        btb.set_window(items[i].line, items[i].id, items[i].fill_edge + INSERT_VISIBLE_EDGES, NEVER);
+    note($sformatf("fill path model out of step: %s", why));
   endfunction
 
   function automatic void check_zero_outputs(string why);
@@ -568,9 +601,9 @@ module teruelo_btb_tb;
     logic [35:0] page;
     l2_entry_t entry;
     longint id;
-    deadline_t deadline;
     bit maybe;
-    bit credit_free;
+    bit credit_expected;
+    bit path_was_exact;
     int found;
     logic [115:0] slots;
     stamp = edge_count;
@@ -581,6 +614,7 @@ module teruelo_btb_tb;
         core_in_reset = 1;
         core_seen_reset = 1;
         core_fall = stamp;
+        path.lose("core reset", stamp);
         enter_core_reset();
       end
       // Flip-flops start anywhere at power-on, so the first edges of the first reset are not judged.
@@ -604,6 +638,30 @@ module teruelo_btb_tb;
     if ($isunknown({lookup_resp_valid, pf_valid, fill_credit}))
       fail($sformatf("control output unknown: lookup_resp_valid %b pf_valid %b fill_credit %b", lookup_resp_valid, pf_valid, fill_credit));
 
+    // Fill path: credit of this cycle, and the inserts written in it
+    if (stamp == core_e0 + 4)
+      path.restart(1, btb.lookup_enable, btb.insert_enable);
+    if (taken) begin
+      path_was_exact = path.exact;
+      credit_expected = path.step(stamp);
+      if (stamp >= path_trace_edge && stamp < path_trace_edge + 400)
+        $display("[%0d] fill %b %011h credit %b/%b lookup %b %011h exact %0d %s", stamp, fill_valid && taken, tag_vline[fill_tag],
+                 fill_credit, credit_expected, lookup_valid && taken, lookup_pc[47:6], path.exact, path.trace_text());
+      if (path.exact && fill_credit !== credit_expected) begin
+        fail($sformatf("fill_credit %b in cycle %0d, expected %b; %s", fill_credit, stamp, credit_expected, path.view()));
+        path_lose($sformatf("fill_credit differed in cycle %0d", stamp));
+      end else if (path_was_exact && !path.exact) begin
+        path_lose(path.why_inexact);
+      end
+      foreach (path.written_ids[i]) begin
+        if (path.written_ids[i] < 0)
+          continue;
+        btb.set_window(path.written_lines[i], path.written_ids[i], path.written_cycles[i] - 1, path.written_cycles[i] - 1);
+        if (path.written_between[i].size() > 0)
+          btb.free_victim(path.written_lines[i], path.written_ids[i], path.written_between[i]);
+      end
+    end
+
     // Lookup response
     expect_response = 0;
     while (lookups_in_flight.size() > 0 && lookups_in_flight[0].stamp < stamp - LOOKUP_LATENCY)
@@ -624,8 +682,9 @@ module teruelo_btb_tb;
       if ($isunknown({lookup_resp_hit, lookup_resp_type, lookup_resp_offset, lookup_resp_target}))
         fail("lookup response has unknown bits");
       else if (!btb.observe_lookup(record.pc, seen, record.stamp))
-        fail($sformatf("lookup pc %012h (line %011h bank %0d set %0d) sampled at edge %0d answered %s%s",
-                       record.pc, record.pc[47:6], record.pc[7:6], record.pc[15:8], record.stamp, answer_text(seen), btb.complaint));
+        fail($sformatf("lookup pc %012h (line %011h bank %0d set %0d) sampled at edge %0d answered %s%s%s",
+                       record.pc, record.pc[47:6], record.pc[7:6], record.pc[15:8], record.stamp, answer_text(seen), btb.complaint,
+                       btb.set_windows(record.pc[47:6])));
     end
     if (lookup_resp_valid !== 1'b1 && {lookup_resp_hit, lookup_resp_type, lookup_resp_offset, lookup_resp_target} !== '0)
       fail("lookup response data not 0 while lookup_resp_valid is 0");
@@ -688,6 +747,7 @@ module teruelo_btb_tb;
       entry.vline = tag_vline[tag];
       entry.ready_edge = stamp + rng.range(l2_latency_min, l2_latency_max);
       l2_queue.push_back(entry);
+      requests_by_bank[entry.vline[1:0]]++;
       count_prefetches++;
       requests_seen++;
       if (!prefetch.take_request(pf_pline, request_first_edge, stamp))
@@ -699,7 +759,6 @@ module teruelo_btb_tb;
       if (l2_credits == 0) begin
         count_fills_dropped++;
       end else begin
-        credit_free = l2_credits == CREDITS;
         l2_credits--;
         credits_owed++;
         if (tag_outstanding[fill_tag]) begin
@@ -715,28 +774,22 @@ module teruelo_btb_tb;
             coverage_many++;
           if (fill_bitmap[31] && fill_data[497:496] == 2'b11)
             coverage_wide_tail++;
-          id = btb.add_insert(line, fill_data, fill_bitmap, stamp);
+          id = btb.add_insert(line, fill_data, fill_bitmap, path.exact ? NEVER : stamp + INSERT_VISIBLE_EDGES);
           if (btb.complaint.len() > 0 && btb.complaint.substr(0, 3) == "more") begin
             fail(btb.complaint);
             btb.complaint = "";
           end
-          if (id >= 0) begin
-            deadline.stamp = stamp;
-            deadline.id = id;
-            deadline.line = line;
-            deadline.eligible = credit_free && last_fill_edge[bank] < stamp - INSERT_VISIBLE_EDGES
-                                && last_lookup_edge[bank] < stamp - 8;
-            deadlines.push_back(deadline);
-          end
-          last_fill_edge[bank] = stamp;
+          path.add_fill(stamp, 0, id, line);
           if (!inserted_seen.exists(line)) begin
             inserted_seen[line] = 1;
             inserted_lines.push_back(line);
           end
         end else begin
           count_fills_dropped++;
+          path.add_fill(stamp, 1, -1, '0);
         end
       end
+      path_busy_edge = stamp;
     end
 
     // Credits
@@ -745,6 +798,7 @@ module teruelo_btb_tb;
         fail("fill_credit before E5");
       credits_granted++;
       l2_credits++;
+      path_busy_edge = stamp;
       if (credits_granted > CREDITS + credits_owed)
         fail($sformatf("%0d credits granted against %0d returns, more than the 64 of the staging buffer",
                        credits_granted, credits_owed));
@@ -761,7 +815,8 @@ module teruelo_btb_tb;
       lookups_in_flight.push_back(record);
       line = lookup_pc[47:6];
       bank = line[1:0];
-      last_lookup_edge[bank] = stamp;
+      path.add_lookup(stamp, line);
+      path_busy_edge = stamp;
       count_lookups++;
       bank_lookups[bank]++;
       prefetch.train(line, stamp);
@@ -783,12 +838,12 @@ module teruelo_btb_tb;
       prefetch.add_miss(miss_vline, miss_pframe, stamp, maybe);
     end
 
-    // Deadlines and model upkeep
-    while (deadlines.size() > 0 && deadlines[0].stamp <= stamp - INSERT_VISIBLE_EDGES) begin
-      deadline = deadlines.pop_front();
-      bank = deadline.line[1:0];
-      if (deadline.eligible && !(last_lookup_edge[bank] >= deadline.stamp && last_lookup_edge[bank] < stamp))
-        btb.set_deadline(deadline.line, deadline.id, deadline.stamp + INSERT_VISIBLE_EDGES);
+    // Model upkeep; at a quiet point every insert is done and the fill path is known again
+    if (taken && !path.exact && stamp >= path_hold_edge && stamp - path_busy_edge >= 40 && l2_credits == CREDITS) begin
+      btb.settle_all();
+      path.restart(0, btb.lookup_enable, btb.insert_enable);
+      path_resyncs++;
+      note("fill path model back in step at a quiet point");
     end
     btb.settle(stamp - LOOKUP_LATENCY + 1);
     if (!prefetch.tick(stamp, pf_valid === 1'b1, free_tags() != 0))
@@ -948,6 +1003,9 @@ module teruelo_btb_tb;
     int index;
     int bank;
     if (address == 8'h00) begin
+      // The write takes effect at an edge that the ring's clock crossing decides
+      if (node != TOP_NODE && data[1:0] != node_config[node])
+        path_lose($sformatf("CONFIG write %0d to bank %0d", data[1:0], bank_of_node(node)));
       node_config[node] = data[1:0];
       if (node == TOP_NODE) begin
         prefetch.prefetch_enable = data[0];
@@ -1296,6 +1354,7 @@ module teruelo_btb_tb;
         ring_in_reset = 1;
         ring_seen_reset = 1;
         ring_fall = ring_edge;
+        path_lose("ring reset");
         ring_reset_begin();
         nodes_reset();
         foreach (ring_sent[id_lost]) begin
@@ -1587,9 +1646,92 @@ module teruelo_btb_tb;
         break;
       end
     end
+    // The probe's fills need requests, so it waits for a quiet point with prefetch enabled
+    if (path_resyncs > path_probed && prefetch.prefetch_enable)
+      capacity_probe();
     if (!prefetch.drain(edge_count))
       fail(prefetch.complaint);
     btb.settle_all();
+  endtask
+
+  // Scripted fills and lookups
+
+  logic [36:0] script_region;
+  int script_lines = 0;
+
+  // A line of bank in a region of its own, so that its miss requests it alone
+  function automatic logic [41:0] fresh_line(int bank);
+    logic [41:0] line;
+    script_region = {7'h4d, 30'(rng.next())};
+    script_lines++;
+    line = region_line(script_region, 4 * (script_lines % 8) + bank);
+    return line;
+  endfunction
+
+  // Requests for the lines, held at the L2 until every one is there
+  task automatic stock_lines(ref logic [41:0] lines[$]);
+    int target;
+    longint start;
+    l2_hold = 1;
+    miss_occupancy_limit = 2;
+    target = l2_queue.size() + lines.size();
+    foreach (lines[i])
+      add_miss(lines[i], 0);
+    start = edge_count;
+    while (l2_queue.size() < target && edge_count - start < 4000)
+      wait_edges(1);
+    if (l2_queue.size() < target)
+      fail($sformatf("only %0d of %0d stocked requests reached the L2", l2_queue.size(), target));
+  endtask
+
+  task automatic stock_banks(int count, logic [3:0] banks, ref logic [41:0] lines[$]);
+    lines.delete();
+    for (int b = 0; b < BANKS; b++)
+      if (banks[b])
+        for (int k = 0; k < count; k++)
+          lines.push_back(fresh_line(b));
+    stock_lines(lines);
+  endtask
+
+  // The fill of a stocked line of bank in the next free cycle of the script
+  function automatic void script_fill(int bank);
+    foreach (l2_queue[i])
+      if (l2_queue[i].vline[1:0] == bank) begin
+        l2_injects.push_back('{l2_queue[i].tag, l2_queue[i].pline, 1'b0});
+        l2_queue.delete(i);
+        return;
+      end
+    fail($sformatf("script needs a fill for bank %0d and the L2 holds none", bank));
+  endfunction
+
+  function automatic void script_idle(int cycles);
+    repeat (cycles)
+      l2_injects.push_back('{-1, 46'd0, 1'b0});
+  endfunction
+
+  task automatic wait_script();
+    while (l2_injects.size() > 0 || lookup_queue.size() > 0 || script_banks.size() > 0)
+      wait_edges(1);
+  endtask
+
+  // After the model comes back in step at a quiet point, every bank takes four fills in four
+  // consecutive cycles, all of them bypassing staging with their credits back in cycle N+2
+  task automatic capacity_probe();
+    logic [41:0] lines[$];
+    int first_bypass;
+    path_probed = path_resyncs;
+    stock_banks(4, 4'hf, lines);
+    if (!path.exact)
+      fail($sformatf("capacity probe: fill path model not in step (%s)", path.why_inexact));
+    first_bypass = path.bypasses;
+    for (int b = 0; b < BANKS; b++)
+      repeat (4)
+        script_fill(b);
+    l2_hold = 0;
+    wait_script();
+    wait_edges(40);
+    if (path.bypasses - first_bypass != 4 * BANKS)
+      fail($sformatf("capacity probe: %0d of 16 fills bypassed staging in the model", path.bypasses - first_bypass));
   endtask
 
   // Look up every inserted line once the block is idle
@@ -1769,6 +1911,17 @@ module teruelo_btb_tb;
     finish_checks(9'h1fe, 6'h1c);
   endtask
 
+  // Fills from trained regions with the L2 always ready
+  task automatic staging_traffic(ref logic [36:0] regions[$], input int gap_min, int gap_max, int latency_min, int latency_max);
+    traffic_defaults();
+    miss_regions = regions;
+    miss_gap_min = gap_min;
+    miss_gap_max = gap_max;
+    ready_mode = READY_ALWAYS;
+    l2_latency_min = latency_min;
+    l2_latency_max = latency_max;
+  endtask
+
   task automatic test_staging();
     logic [36:0] regions[$];
     logic [36:0] cold[$];
@@ -1788,14 +1941,8 @@ module teruelo_btb_tb;
     block_lines.delete();
     for (int k = 0; k < 8; k++)
       block_lines.push_back(region_line(block_region[0], 4 * k + 2));
-    traffic_defaults();
+    staging_traffic(regions, 8, 16, 2, 12);
     lookup_mode = LOOKUP_BLOCK;
-    miss_regions = regions;
-    miss_gap_min = 8;
-    miss_gap_max = 16;
-    ready_mode = READY_ALWAYS;
-    l2_latency_min = 2;
-    l2_latency_max = 12;
     start = edge_count;
     empty_edges = 0;
     while (empty_edges < 60) begin
@@ -1829,7 +1976,178 @@ module teruelo_btb_tb;
     lookup_mode = LOOKUP_FETCH;
     fetch_regions = regions;
     wait_edges(500);
+    window_cases(block_region[0]);
     finish_checks(9'h0e0, 6'h08);
+  endtask
+
+  // Scripts of window_script, with the seeds for which the model reaches each case
+  localparam int WINDOW_CASES = 4;
+  localparam int WINDOW_SEED [WINDOW_CASES] = '{12, 3, 12, 288};
+  localparam int WINDOW_BURSTS [WINDOW_CASES] = '{4, 6, 6, 4};
+  localparam int WINDOW_HELD [WINDOW_CASES] = '{40, 30, 30, 40};
+  localparam int WINDOW_TAIL [WINDOW_CASES] = '{40, 40, 40, 40};
+  localparam int POOL_REGIONS = 10;
+
+  // Trained regions that the L2 is stocked from: pool 0 holds the eight lines of bank 0,
+  // pool 1 the 24 lines of banks 1 to 3
+  logic [36:0] line_pool [2][POOL_REGIONS];
+  int pool_next [2];
+  int pool_misses [2];
+  int requests_by_bank [BANKS];
+
+  function automatic logic [31:0] pool_footprint(int pool);
+    return pool == 0 ? 32'h1111_1111 : 32'heeee_eeee;
+  endfunction
+
+  task automatic train_line_pools();
+    logic [36:0] cold[$];
+    make_regions(8, 3, cold);
+    foreach (cold[i])
+      cold[i][36:30] = 7'h6e;
+    for (int pool = 0; pool < 2; pool++) begin
+      pool_next[pool] = 0;
+      for (int r = 0; r < POOL_REGIONS; r++) begin
+        line_pool[pool][r] = {7'h5b, 22'(rng.next()), 3'(pool), 5'(r)};
+        train_region(line_pool[pool][r], pool_footprint(pool));
+      end
+    end
+    flush_training(cold);
+    wait_lookups();
+    wait_edges(40);
+  endtask
+
+  // Requests for the fills that the script needs in its next 128 cycles; returns the lines
+  // still to come
+  function automatic int supply_script(ref int plan[$]);
+    int need [BANKS];
+    int region;
+    int pending;
+    int pool;
+    pending = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      need[b] = 8 * pool_misses[b == 0 ? 0 : 1] - requests_by_bank[b];
+      pending += need[b];
+    end
+    foreach (l2_queue[i])
+      need[l2_queue[i].vline[1:0]]++;
+    for (int k = 0; k < plan.size() && k < 128; k++)
+      if (plan[k] >= 0)
+        need[plan[k]]--;
+    // A miss goes out while at most 24 of its requests are still to come, which keeps the
+    // miss queue from filling and the requests flowing one a cycle
+    pool = need[0] < 0 ? 0 : need[1] < 0 || need[2] < 0 || need[3] < 0 ? 1 : -1;
+    if (pool >= 0 && miss_queue.size() == 0 && pending <= 24) begin
+      region = pool_next[pool];
+      pool_next[pool] = (pool_next[pool] + 1) % POOL_REGIONS;
+      pool_misses[pool]++;
+      add_miss(region_line(line_pool[pool][region], 4 * (region % 8) + pool), 1);
+    end
+    for (int b = 0; b < BANKS; b++)
+      if (need[b] < 0)
+        pending -= need[b];
+    return pending;
+  endfunction
+
+  // A script of window_script from a quiet point, with the L2 stocked just ahead of it. With
+  // stop_case 0 to 3 the script ends once the model has seen that case of the window.
+  task automatic run_script(int seed, int bursts, int held, int tail, logic [36:0] block_region, int stop_case);
+    int fills[$];
+    int lookups[$];
+    window_script(seed, bursts, held, tail, fills, lookups);
+    play_script(fills, lookups, block_region, stop_case, $sformatf("script of seed %0d", seed));
+  endtask
+
+  task automatic play_script(ref int fills[$], ref int lookups[$], input logic [36:0] block_region, input int stop_case, input string name);
+    int seen;
+    int turn [BANKS];
+    longint start;
+    seen = stop_case < 0 ? 0 : window_count(stop_case);
+    lookup_mode = LOOKUP_OFF;
+    miss_auto = 0;
+    miss_occupancy_limit = 2;
+    l2_hold = 1;
+    pool_misses = '{0, 0};
+    for (int b = 0; b < BANKS; b++)
+      requests_by_bank[b] = 0;
+    start = edge_count;
+    while (supply_script(fills) > 0 && free_tags() != 0 && edge_count - start < 3000)
+      wait_edges(1);
+
+    // Each lookup of a bank takes a line other than the bank's last, so that it reads the SRAMs
+    script_starved = 0;
+    for (int b = 0; b < BANKS; b++)
+      turn[b] = path.last_line[b] == region_line(block_region, b) ? 1 : 0;
+    foreach (fills[c]) begin
+      script_banks.push_back(fills[c]);
+      if (lookups[c] < 0) begin
+        lookup_queue.push_back(NO_LOOKUP);
+      end else begin
+        lookup_queue.push_back(line_pc(region_line(block_region, 4 * (turn[lookups[c]] % 8) + lookups[c]), 0));
+        turn[lookups[c]]++;
+      end
+    end
+    while (script_banks.size() > 60 && (stop_case < 0 || window_count(stop_case) == seen)) begin
+      void'(supply_script(script_banks));
+      wait_edges(1);
+    end
+    if (stop_case >= 0) begin
+      script_banks.delete();
+      lookup_queue.delete();
+    end
+    if (script_starved > 0)
+      fail($sformatf("%s: the L2 had no line for %0d scripted fills", name, script_starved));
+  endtask
+
+  // One case from a quiet point; the fill path is then left alone until every credit is back.
+  // A bank takes a staged line every second cycle at most, so S staged lines leave within
+  // 2S cycles of the last fill once the banks run, which we allow 20 cycles to start and end.
+  task automatic window_case(int index, logic [36:0] block_region);
+    int outside;
+    int seen;
+    longint start;
+    longint limit;
+    string name;
+    name = index == 0 ? "heads 63 apart" : index == 1 ? "heads 64 apart" : index == 2 ? "heads 65 apart" : "three cyclic heads";
+    outside = path.window_events;
+    seen = window_count(index);
+    run_script(WINDOW_SEED[index], WINDOW_BURSTS[index], WINDOW_HELD[index], WINDOW_TAIL[index], block_region, index);
+
+    // No traffic from here on
+    start = edge_count;
+    limit = 2 * (CREDITS - l2_credits) + 20;
+    while (l2_credits != CREDITS && edge_count - start <= limit)
+      wait_edges(1);
+    seen = window_count(index) - seen;
+    note($sformatf("window case, %s: reached %0d times, %0d credits out %0d cycles after the last fill (bound %0d)", name,
+                   seen, CREDITS - l2_credits, edge_count - start, limit));
+    if (seen == 0)
+      fail($sformatf("window case, %s: the fill path model never saw it (%0d cases outside the window)", name,
+                     path.window_events - outside));
+    if (l2_credits != CREDITS)
+      fail($sformatf("window case, %s: %0d credits still out %0d cycles after the last fill", name,
+                     CREDITS - l2_credits, limit));
+  endtask
+
+  function automatic int window_count(int index);
+    case (index)
+      0: return path.window_63;
+      1: return path.window_64;
+      2: return path.window_65;
+      default: return path.window_cyclic;
+    endcase
+  endfunction
+
+  // Each case starts from a core reset, so that a slot lost in one case does not carry over
+  // to the next; the quiet point after it brings the capacity probe
+  task automatic window_cases(logic [36:0] block_region);
+    for (int k = 0; k < WINDOW_CASES; k++) begin
+      core_reset(core_reset_cycles());
+      wait_core_ready();
+      wait_edges(70);
+      train_line_pools();
+      window_case(k, block_region);
+      quiesce();
+    end
   endtask
 
   task automatic test_tags();
@@ -2064,7 +2382,7 @@ module teruelo_btb_tb;
 
     // Core reset in each core cycle of a ring-to-core transfer, then more sparsely up to
     // the end of the node's busy time
-    for (int k = -6; k <= 126; k += (k < 30) ? 1 : 12) begin
+    for (int k = -6; k <= 126; k += (k < 30) ? 1 : 24) begin
       automatic bit is_read = (k % 2) != 0;
       automatic logic [31:0] data = 32'(k & 3) ^ 32'h1;
       ring_space(TOP_NODE);
@@ -2217,17 +2535,17 @@ module teruelo_btb_tb;
     ring_set_config(node_of_bank(3), 2'b10);
     ring_set_config(node_of_bank(0), 2'b01);
     traffic_defaults();
-    wait_edges(250);
+    wait_edges(150);
     quiesce();
     ring_set_config(node_of_bank(3), 2'b11);
     ring_set_config(node_of_bank(0), 2'b11);
     ring_set_config(TOP_NODE, 2'b01);
     traffic_defaults();
-    wait_edges(200);
+    wait_edges(120);
     quiesce();
     ring_set_config(TOP_NODE, 2'b10);
     traffic_defaults();
-    wait_edges(200);
+    wait_edges(120);
     quiesce();
     ring_set_config(TOP_NODE, 2'b11);
     finish_checks(9'h001, 6'h01);
@@ -2530,6 +2848,105 @@ module teruelo_btb_tb;
     finish_checks(9'h1fe, 6'h3e);
   endtask
 
+  // Stamp order from the start of a run, where the stamps count from 0: a script of
+  // window_script whose seed the model showed to reach every case below, from a quiet point
+  localparam int ORDER_SEED = 3920;
+  localparam int ORDER_BURSTS = 14;
+  localparam int ORDER_HELD = 0;
+  localparam int ORDER_TAIL = 120;
+
+  task automatic staging_order(logic [36:0] block_region);
+    train_line_pools();
+    run_script(ORDER_SEED, ORDER_BURSTS, ORDER_HELD, ORDER_TAIL, block_region, -1);
+    wait_script();
+    wait_edges(100);
+    note(path.coverage_text());
+    if (path.stamp_bits != 7'h7f || path.wrapped_orders == 0)
+      fail($sformatf("staging order: stamp bits %07b decided an order, %0d orders across the wrap; every bit and the wrap are needed",
+                     path.stamp_bits, path.wrapped_orders));
+    if (path.reads_beside_busy == 0)
+      fail("staging order: no ordered read while a bank was held off its SRAMs");
+    if (path.bypass_beside_read == 0 || path.bypass_holds_read == 0)
+      fail($sformatf("staging order: %0d bypasses beside a read of their bank, %0d bypasses holding their bank back",
+                     path.bypass_beside_read, path.bypass_holds_read));
+    quiesce();
+  endtask
+
+  // Bank 3 is held off its SRAMs until staging holds all 64 lines, and then let go
+  task automatic staging_full(logic [36:0] block_region, ref logic [36:0] regions[$]);
+    longint start;
+    staging_traffic(regions, 2, 6, 0, 6);
+    miss_occupancy_limit = 3;
+    block_lines.delete();
+    for (int k = 0; k < 8; k++)
+      block_lines.push_back(region_line(block_region, 4 * k + 3));
+    lookup_mode = LOOKUP_BLOCK;
+    start = edge_count;
+    while (path.full_cycles == 0 && edge_count - start < 3000)
+      wait_edges(1);
+    lookup_mode = LOOKUP_OFF;
+    miss_auto = 0;
+    if (path.full_cycles == 0)
+      fail("staging never held 64 lines");
+  endtask
+
+  // A burst of 63 lines of bank 0 into an empty staging buffer, then a few lines of another
+  // bank that become eligible together with the 63rd line of bank 0 as its bank's head. The
+  // run and hold values are those for which the model reached that order from a quiet point.
+  localparam int LINK_CASES = 3;
+  localparam int LINK_OTHER [LINK_CASES] = '{1, 2, 3};
+  localparam int LINK_LEAD [LINK_CASES] = '{0, 0, 0};
+  localparam int LINK_RUN [LINK_CASES] = '{16, 16, 16};
+  localparam int LINK_HOLD [LINK_CASES] = '{110, 110, 110};
+
+  task automatic staging_link(logic [36:0] block_region);
+    int fills[$];
+    int lookups[$];
+    int seen;
+    int base;
+    int tries;
+    logic [6:0] stamp;
+    logic [1:0] tops;
+    tops = '0;
+    for (int k = 0; k < LINK_CASES; k++) begin
+      if (!path.exact || !path.stamps_known) begin
+        fail($sformatf("staging link case %0d: fill path model not in step or stamps unknown", k));
+        return;
+      end
+
+      // The 63rd line takes stamp base + 62, which must have bit 5 clear. Lines staged and
+      // drained beforehand move the base on.
+      tries = 0;
+      while (((path.writes + 62) % 64) >= 32 && tries < 3) begin
+        fills.delete();
+        lookups.delete();
+        for (int c = 0; c < 40; c++) begin
+          fills.push_back(c < 14 ? -1 : 0);
+          lookups.push_back(0);
+        end
+        play_script(fills, lookups, block_region, -1, "staging link padding");
+        wait_script();
+        quiesce();
+        tries++;
+      end
+      base = int'(path.writes % 128);
+      stamp = 7'(base + 62);
+      seen = path.link_orders;
+      link_script(LINK_OTHER[k], LINK_LEAD[k], LINK_RUN[k], LINK_HOLD[k], fills, lookups);
+      play_script(fills, lookups, block_region, -1, $sformatf("staging link case %0d", k));
+      wait_script();
+      quiesce();
+      note($sformatf("staging link case %0d: bank 0 and bank %0d from stamp %0d, 63rd line stamp %0d, %0d orders after a 62-line burst",
+                     k, LINK_OTHER[k], base, stamp, path.link_orders - seen));
+      if (path.link_orders == seen)
+        fail($sformatf("staging link case %0d: the model never saw the 63rd line of the burst (stamp %0d) beside a head 1 to 31 writes younger",
+                       k, stamp));
+      tops[stamp[6]] = 1'b1;
+    end
+    if (tops != 2'b11)
+      fail($sformatf("staging link: the 63rd lines had stamp bit 6 of only one value (%b)", tops));
+  endtask
+
   task automatic test_loop();
     logic [36:0] regions[$];
     logic [36:0] cold[$];
@@ -2538,6 +2955,8 @@ module teruelo_btb_tb;
     make_regions(16, 0, regions);
     make_regions(8, 16, cold);
     make_regions(1, 24, loop_region);
+    staging_order(loop_region[0]);
+    staging_link(loop_region[0]);
     foreach (regions[i])
       train_region(regions[i], 32'hffff_ffff);
     flush_training(cold);
@@ -2566,6 +2985,7 @@ module teruelo_btb_tb;
       fail($sformatf("fill rate %0d lines per 1000 cycles with one line looked up every cycle, below 980", rate));
     traffic_defaults();
     wait_edges(100);
+    staging_full(loop_region[0], regions);
     finish_checks(9'h030, 6'h3e);
   endtask
 
@@ -3354,6 +3774,7 @@ module teruelo_btb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("path_trace=%d", path_trace_edge));
     rng = new({32'(seed), 32'h7e57_0001});
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -3391,6 +3812,7 @@ module teruelo_btb_tb;
                    count_lookups, requests_seen, count_fills, count_fills_dropped, btb.open_inserts(), btb.max_candidates));
     note($sformatf("line contents seen: %0d with more than four branches, %0d with a wide instruction marked at halfword 31",
                    coverage_many, coverage_wide_tail));
+    note($sformatf("%s; %0d times back in step, %0d capacity probes", path.coverage_text(), path_resyncs, path_probed));
     if (errors == 0)
       $display("BENCH PASS");
     else

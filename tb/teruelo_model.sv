@@ -10,7 +10,8 @@ package teruelo_model;
   localparam int MAX_CANDIDATES = 20000;
 
   // An insert into an idle bank is visible to lookups sampled this many edges after its fill.
-  localparam int INSERT_VISIBLE_EDGES = 24;
+  localparam int INSERT_VISIBLE_EDGES = 7;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // A training write reaches the footprint table 16 edges after its region leaves the
   // accumulation table. The region leaves some edges after the lookup that evicts it, and
@@ -433,12 +434,20 @@ package teruelo_model;
     return touch_way(s, w);
   endfunction
 
+  function automatic way_set_t place_way(way_set_t s, int w, logic [31:0] key, logic [127:0] data);
+    s.valid[w] = 1'b1;
+    s.key[w] = key;
+    s.data[w] = data;
+    return touch_way(s, w);
+  endfunction
+
   // Identical operations on one set share an entry and are counted
   class set_op;
     logic [31:0] key;
     logic [127:0] data;
     bit merge;
     bit droppable;
+    bit any_victim;
     int removed;
     longint ids[$];
     longint stamps[$];
@@ -505,6 +514,7 @@ package teruelo_model;
       op.data = data;
       op.merge = merge;
       op.droppable = droppable;
+      op.any_victim = 0;
       op.removed = 0;
       op.ids.push_back(id);
       op.stamps.push_back(stamp);
@@ -524,6 +534,24 @@ package teruelo_model;
           if (ops[i].folded[k] == id && force_edge < ops[i].force_edges[last])
             ops[i].force_edges[last] = force_edge;
       end
+    endfunction
+
+    function void set_window(longint id, longint allowed_edge, longint force_edge);
+      foreach (ops[i])
+        foreach (ops[i].ids[k])
+          if (ops[i].ids[k] == id) begin
+            ops[i].stamps[k] = allowed_edge;
+            ops[i].force_edges[k] = force_edge;
+          end
+    endfunction
+
+    // A lookup read the set between the insert's tag read and its write, so the
+    // victim may come from the PLRU bits before or after that lookup's touch.
+    function void free_victim(longint id);
+      foreach (ops[i])
+        foreach (ops[i].ids[k])
+          if (ops[i].ids[k] == id)
+            ops[i].any_victim = 1;
     endfunction
 
     function int open_count();
@@ -593,6 +621,13 @@ package teruelo_model;
       return 1;
     endfunction
 
+    function void visit(way_set_t next, ref bit seen [way_set_t], ref way_set_t work[$]);
+      if (!seen.exists(next)) begin
+        seen[next] = 1;
+        work.push_back(next);
+      end
+    endfunction
+
     // Every state reachable by applying allowed open operations, keeping those that did all of must
     function void expand(logic [63:0] allowed, logic [63:0] must, ref way_set_t result[$]);
       way_set_t work[$];
@@ -622,17 +657,17 @@ package teruelo_model;
             break;
           next = insert_way(s, ops[i].key, ops[i].data, ops[i].merge);
           next.done[4*i +: 4] = count_of(s.done, i) + 1;
-          if (!seen.exists(next)) begin
-            seen[next] = 1;
-            work.push_back(next);
-          end
+          visit(next, seen, work);
+          if (ops[i].any_victim && find_way(s, ops[i].key) < 0 && s.valid == 4'hf)
+            for (int w = 0; w < 4; w++) begin
+              next = place_way(s, w, ops[i].key, ops[i].data);
+              next.done[4*i +: 4] = count_of(s.done, i) + 1;
+              visit(next, seen, work);
+            end
           if (ops[i].droppable) begin
             next = s;
             next.done[4*i +: 4] = count_of(s.done, i) + 1;
-            if (!seen.exists(next)) begin
-              seen[next] = 1;
-              work.push_back(next);
-            end
+            visit(next, seen, work);
           end
           if (in_order)
             break;
@@ -750,8 +785,9 @@ package teruelo_model;
       return int'(line[1:0]) * SETS + int'(line[9:2]);
     endfunction
 
-    // A fill accepted at edge; returns the insert's id, or -1 when the bank discards it
-    function longint add_insert(logic [41:0] line, logic [511:0] data, logic [31:0] bitmap, longint stamp);
+    // A fill accepted at edge; returns the insert's id, or -1 when the bank discards it.
+    // Lookups sampled at visible_edge or later may see it.
+    function longint add_insert(logic [41:0] line, logic [511:0] data, logic [31:0] bitmap, longint visible_edge);
       logic [115:0] slots;
       longint id;
       int found;
@@ -767,17 +803,48 @@ package teruelo_model;
       if (found > 4)
         branches_dropped[bank] += found - 4;
       open_sets[index] = 1;
-      if (!sets[index].add({20'd0, partial_tag(line)}, {12'd0, slots}, 0, 0, id, stamp, 64'h7fff_ffff_ffff_ffff))
+      if (!sets[index].add({20'd0, partial_tag(line)}, {12'd0, slots}, 0, 0, id, visible_edge, NEVER))
         complaint = $sformatf("more than %0d different inserts open in bank %0d set %0d", MAX_PENDING, bank, line[9:2]);
       return id;
     endfunction
 
-    function void set_deadline(logic [41:0] line, longint id, longint force_edge);
+    // Lookups sampled at allowed_edge or later may see the insert, and from force_edge on they must
+    function void set_window(logic [41:0] line, longint id, longint allowed_edge, longint force_edge);
       int index;
       index = set_index(line);
+      sets[index].set_window(id, allowed_edge, force_edge);
       sets[index].set_force(id, force_edge);
       if (force_edge < next_deadline)
         next_deadline = force_edge;
+    endfunction
+
+    // Only a lookup that finds its line touches the PLRU bits
+    function void free_victim(logic [41:0] line, longint id, logic [41:0] between[$]);
+      int index;
+      index = set_index(line);
+      foreach (between[k])
+        foreach (sets[index].cands[c])
+          if (find_way(sets[index].cands[c], {20'd0, partial_tag(between[k])}) >= 0) begin
+            sets[index].free_victim(id);
+            return;
+          end
+    endfunction
+
+    // Edges from which the open inserts of a line's set may and must be seen
+    function string set_windows(logic [41:0] line);
+      string text;
+      int index;
+      index = set_index(line);
+      text = "";
+      foreach (sets[index].ops[i])
+        foreach (sets[index].ops[i].ids[k])
+          if (k >= sets[index].ops[i].removed)
+            text = {text, $sformatf(" insert %0d tag %03h %s", sets[index].ops[i].ids[k], sets[index].ops[i].key[11:0],
+                    sets[index].ops[i].stamps[k] == sets[index].ops[i].force_edges[k]
+                      ? $sformatf("seen from edge %0d", sets[index].ops[i].stamps[k])
+                      : sets[index].ops[i].stamps[k] >= NEVER ? "not yet written"
+                      : $sformatf("may be seen from edge %0d", sets[index].ops[i].stamps[k]))};
+      return text.len() > 0 ? {"\n      open:", text} : "";
     endfunction
 
     function answer_t state_answer(way_set_t s, logic [41:0] line, logic [4:0] start, bit enabled);
@@ -818,7 +885,7 @@ package teruelo_model;
         repeat_lookups[bank]++;
       if (seen.hit)
         hits[bank]++;
-      sets[index].expand(sets[index].everything(), sets[index].required(sample_edge), states);
+      sets[index].expand(sets[index].issued(sample_edge + 1), sets[index].required(sample_edge), states);
       allowed = "";
       foreach (states[i]) begin
         answer = state_answer(states[i], line, pc[5:1], enabled);
@@ -911,6 +978,596 @@ package teruelo_model;
       return count;
     endfunction
   endclass
+
+  // Fill path: credit queue, fill decision, staging, and the insert pipeline of each bank
+
+  localparam int STAGING_ENTRIES = 64;
+  localparam int INPUT_SLOTS = 4;
+  localparam int STAMP_WINDOW = 63;
+
+  typedef struct {
+    longint id;
+    logic [41:0] line;
+    longint fill_edge;
+    longint index;
+    longint cycle;
+    bit sixty_second;
+    bit after_sixty_second;
+  } path_line_t;
+
+  typedef struct {
+    longint decide;
+    bit stray;
+    path_line_t item;
+  } path_fill_t;
+
+  typedef struct {
+    longint cycle;
+    logic [41:0] line;
+  } path_lookup_t;
+
+  class fill_path;
+    bit exact;
+    string why_inexact;
+    longint inexact_edge;
+
+    // Top
+    int queued;
+    bit credit_left;
+    int free_slots [BANKS];
+    longint slot_due [BANKS][$];
+    path_fill_t fills[$];
+    path_line_t staging [BANKS][$];
+    int staged;
+    longint writes;
+    bit stamps_known;
+    int read_bank;
+    string last_read;
+    string last_credit;
+
+    // Banks
+    bit lookup_enable [BANKS];
+    bit insert_enable [BANKS];
+    path_lookup_t lookups [BANKS][$];
+    path_line_t buffer [BANKS][$];
+    path_line_t predecode [BANKS][$];
+    path_line_t entry [BANKS][$];
+    bit tag_read [BANKS];
+    logic [41:0] between [BANKS][$];
+    logic [41:0] last_line [BANKS];
+    bit last_valid [BANKS];
+    bit last_stale [BANKS];
+    bit last_known [BANKS];
+
+    // Inserts written in the cycle just stepped: id, line, cycle, victim free
+    longint written_ids[$];
+    logic [41:0] written_lines[$];
+    longint written_cycles[$];
+    logic [41:0] written_between [$][$];
+
+    // Coverage
+    logic [6:0] stamp_bits;
+    int wrapped_orders;
+    int staging_peak;
+    int full_cycles;
+    int ordered_reads;
+    int reads_beside_busy;
+    int bypass_beside_read;
+    int bypass_holds_read;
+    int window_63;
+    int window_64;
+    int window_65;
+    int window_cyclic;
+    int window_events;
+    int bypasses;
+    int reads;
+    int clean_writes;
+    bit clean_burst;
+    int link_orders;
+
+    function new();
+      clear_coverage();
+      restart(1, '{1, 1, 1, 1}, '{1, 1, 1, 1});
+    endfunction
+
+    function void clear_coverage();
+      stamp_bits = '0;
+      wrapped_orders = 0;
+      staging_peak = 0;
+      full_cycles = 0;
+      ordered_reads = 0;
+      reads_beside_busy = 0;
+      bypass_beside_read = 0;
+      bypass_holds_read = 0;
+      window_63 = 0;
+      window_64 = 0;
+      window_65 = 0;
+      window_cyclic = 0;
+      window_events = 0;
+      bypasses = 0;
+      reads = 0;
+      link_orders = 0;
+    endfunction
+
+    // State after a core reset (E4), or at a quiet point, where every bank has four free slots
+    function void restart(bit after_reset, bit lookup_on [BANKS], bit insert_on [BANKS]);
+      exact = 1;
+      why_inexact = "";
+      queued = after_reset ? CREDITS : 0;
+      credit_left = 0;
+      fills.delete();
+      staged = 0;
+      clean_burst = 0;
+      if (after_reset) begin
+        writes = 0;
+        stamps_known = 1;
+      end
+      read_bank = -1;
+      last_read = "none";
+      last_credit = "none";
+      for (int b = 0; b < BANKS; b++) begin
+        free_slots[b] = INPUT_SLOTS;
+        slot_due[b].delete();
+        staging[b].delete();
+        lookups[b].delete();
+        buffer[b].delete();
+        predecode[b].delete();
+        entry[b].delete();
+        tag_read[b] = 0;
+        between[b].delete();
+        lookup_enable[b] = lookup_on[b];
+        insert_enable[b] = insert_on[b];
+        last_stale[b] = 0;
+        if (after_reset) begin
+          last_valid[b] = 0;
+          last_known[b] = 1;
+        end else begin
+          last_known[b] = 0;
+        end
+      end
+    endfunction
+
+    // The specification leaves the next outcome free, or the model has missed an event
+    function void lose(string why, longint at);
+      if (!exact)
+        return;
+      exact = 0;
+      why_inexact = why;
+      inexact_edge = at;
+      stamps_known = 0;
+    endfunction
+
+    // Lines whose write cycle the model no longer knows
+    function void pending(ref path_line_t items[$]);
+      items.delete();
+      foreach (fills[i])
+        if (!fills[i].stray)
+          items.push_back(fills[i].item);
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (staging[b][i])
+          items.push_back(staging[b][i]);
+        foreach (buffer[b][i])
+          items.push_back(buffer[b][i]);
+        foreach (predecode[b][i])
+          items.push_back(predecode[b][i]);
+        foreach (entry[b][i])
+          items.push_back(entry[b][i]);
+      end
+    endfunction
+
+    function void add_fill(longint at, bit stray, longint id, logic [41:0] line);
+      path_fill_t fill;
+      fill.decide = at + 2;
+      fill.stray = stray;
+      fill.item.id = id;
+      fill.item.line = line;
+      fill.item.fill_edge = at;
+      fill.item.index = -1;
+      fill.item.cycle = 0;
+      fills.push_back(fill);
+    endfunction
+
+    function void add_lookup(longint at, logic [41:0] line);
+      path_lookup_t lookup;
+      lookup.cycle = at + 2;
+      lookup.line = line;
+      lookups[line[1:0]].push_back(lookup);
+    endfunction
+
+    function int stamp_of(longint index);
+      return int'(index % 128);
+    endfunction
+
+    function string heads_text();
+      string text;
+      text = "";
+      for (int b = 0; b < BANKS; b++)
+        text = {text, $sformatf(" b%0d:%s/%0d free", b,
+                staging[b].size() > 0 ? $sformatf("%0d lines head stamp %0d", staging[b].size(), stamp_of(staging[b][0].index))
+                                      : "empty", free_slots[b])};
+      return text;
+    endfunction
+
+    function string trace_text();
+      string text;
+      text = $sformatf("queued %0d left %0d read %0d staged %0d |", queued, credit_left, read_bank, staged);
+      for (int b = 0; b < BANKS; b++)
+        text = {text, $sformatf(" b%0d free %0d st %0d buf %0d pre %0d entry %0d%s last %011h%s |", b, free_slots[b], staging[b].size(),
+                buffer[b].size(), predecode[b].size(), entry[b].size(), tag_read[b] ? "r" : "", last_line[b], last_stale[b] ? "*" : "")};
+      return text;
+    endfunction
+
+    function string view();
+      return $sformatf("model: %0d credits queued, last credit from %s, last staged read %s; staging%s",
+                       queued, last_credit, last_read, heads_text());
+    endfunction
+
+    // Heads of eligible banks: the oldest, and what the stamps of the others show
+    function int choose(int eligible[$], longint cycle);
+      longint low;
+      longint high;
+      int oldest;
+      logic [6:0] a;
+      low = NEVER;
+      high = -1;
+      oldest = -1;
+      foreach (eligible[i]) begin
+        if (staging[eligible[i]][0].index < low) begin
+          low = staging[eligible[i]][0].index;
+          oldest = eligible[i];
+        end
+        if (staging[eligible[i]][0].index > high)
+          high = staging[eligible[i]][0].index;
+      end
+      if (eligible.size() < 2)
+        return oldest;
+      if (high - low > STAMP_WINDOW) begin
+        window_events++;
+        if (high - low == 64 && eligible.size() == 2)
+          window_64++;
+        if (high - low == 65 && eligible.size() == 2)
+          window_65++;
+        if (eligible.size() == 3 && is_cyclic(eligible))
+          window_cyclic++;
+        return -1;
+      end
+      if (high - low == STAMP_WINDOW)
+        window_63++;
+      if (stamps_known && follows_burst(eligible))
+        link_orders++;
+      if (stamps_known)
+        foreach (eligible[i])
+          if (eligible[i] != oldest) begin
+            a = stamp_of(low) ^ stamp_of(staging[eligible[i]][0].index);
+            for (int k = 6; k >= 0; k--)
+              if (a[k]) begin
+                stamp_bits[k] = 1'b1;
+                break;
+              end
+            if (stamp_of(staging[eligible[i]][0].index) < stamp_of(low))
+              wrapped_orders++;
+          end
+      ordered_reads++;
+      return oldest;
+    endfunction
+
+    // The line after the 62nd of a burst into an empty buffer, with stamp bit 5 clear, is an
+    // eligible head, and another eligible head is 1 to 31 writes younger than it
+    function bit follows_burst(int eligible[$]);
+      longint first;
+      foreach (eligible[i])
+        if (staging[eligible[i]][0].after_sixty_second && stamp_of(staging[eligible[i]][0].index) % 64 < 32) begin
+          first = staging[eligible[i]][0].index;
+          foreach (eligible[j])
+            if (staging[eligible[j]][0].index - first >= 1 && staging[eligible[j]][0].index - first < 32)
+              return 1;
+        end
+      return 0;
+    endfunction
+
+    // Every head older than the next one round the circle, and none older than all
+    function bit is_cyclic(int eligible[$]);
+      int stamps[3];
+      int order[3];
+      foreach (eligible[i])
+        stamps[i] = stamp_of(staging[eligible[i]][0].index);
+      for (int i = 0; i < 3; i++) begin
+        order[i] = 0;
+        for (int j = 0; j < 3; j++)
+          if (i != j && (stamps[j] - stamps[i] + 128) % 128 >= 1 && (stamps[j] - stamps[i] + 128) % 128 <= STAMP_WINDOW)
+            order[i]++;
+      end
+      return order[0] == 1 && order[1] == 1 && order[2] == 1;
+    endfunction
+
+    // One core cycle. Returns fill_credit for this cycle; fills and lookups sampled at this
+    // cycle's at are added after the call.
+    function bit step(longint cycle);
+      bit credit;
+      int returns;
+      int bypass;
+      bit write;
+      int eligible[$];
+      int pick;
+      path_fill_t fill;
+      path_line_t item;
+      bit busy;
+      bit entry_was;
+      bit predecode_was;
+      bit entry_written;
+      bit moved;
+      int other_busy;
+
+      written_ids.delete();
+      written_lines.delete();
+      written_cycles.delete();
+      written_between.delete();
+      credit = credit_left;
+      if (!exact) begin
+        track_lookups(cycle);
+        return credit;
+      end
+
+      // Slots back at the top
+      for (int b = 0; b < BANKS; b++)
+        while (slot_due[b].size() > 0 && slot_due[b][0] <= cycle) begin
+          void'(slot_due[b].pop_front());
+          free_slots[b]++;
+        end
+
+      // Fill decision
+      returns = 0;
+      bypass = -1;
+      write = 0;
+      while (fills.size() > 0 && fills[0].decide <= cycle) begin
+        fill = fills.pop_front();
+        if (fill.stray) begin
+          returns++;
+          last_credit = $sformatf("stray-tag fill at edge %0d", fill.item.fill_edge);
+          continue;
+        end
+        item = fill.item;
+        if (free_slots[item.line[1:0]] > 0 && read_bank != item.line[1:0]) begin
+          bypass = item.line[1:0];
+          free_slots[bypass]--;
+          item.cycle = cycle + 2;
+          buffer[bypass].push_back(item);
+          returns++;
+          bypasses++;
+          last_credit = $sformatf("bypass to bank %0d of the fill at edge %0d", bypass, item.fill_edge);
+        end else begin
+          item.index = writes++;
+          if (staged == 0) begin
+            clean_writes = 0;
+            clean_burst = 1;
+          end
+          clean_writes++;
+          item.sixty_second = clean_burst && clean_writes == 62;
+          item.after_sixty_second = staging[item.line[1:0]].size() > 0 && staging[item.line[1:0]][$].sixty_second;
+          staging[item.line[1:0]].push_back(item);
+          staged++;
+          write = 1;
+        end
+      end
+      if (staged > STAGING_ENTRIES)
+        lose($sformatf("staging holds %0d lines", staged), cycle);
+
+      // Staging read
+      pick = -1;
+      if (!write) begin
+        other_busy = 0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (staging[b].size() == 0)
+            continue;
+          // The slot count is already net of this cycle's bypass
+          if (b != read_bank && free_slots[b] > 0)
+            eligible.push_back(b);
+          else if (free_slots[b] == 0)
+            other_busy = 1;
+          if (bypass == b && free_slots[b] == 0 && b != read_bank)
+            bypass_holds_read++;
+        end
+        if (eligible.size() > 0) begin
+          pick = choose(eligible, cycle);
+          if (pick < 0) begin
+            lose($sformatf("cycle %0d: eligible heads outside the %0d-write window:%s", cycle, STAMP_WINDOW, heads_text()), cycle);
+            return credit;
+          end
+          item = staging[pick].pop_front();
+          staged--;
+          clean_burst = 0;
+          free_slots[pick]--;
+          item.cycle = cycle + 3;
+          buffer[pick].push_back(item);
+          returns++;
+          reads++;
+          if (other_busy && eligible.size() > 1)
+            reads_beside_busy++;
+          if (bypass == pick)
+            bypass_beside_read++;
+          last_read = $sformatf("bank %0d stamp %0d in cycle %0d", pick, stamp_of(item.index), cycle);
+          last_credit = $sformatf("staged line of bank %0d stamp %0d read in cycle %0d", pick, stamp_of(item.index), cycle);
+        end
+      end
+      read_bank = pick;
+      if (staged > staging_peak)
+        staging_peak = staged;
+      if (staged == STAGING_ENTRIES)
+        full_cycles++;
+
+      // Banks
+      for (int b = 0; b < BANKS; b++) begin
+        busy = 0;
+        while (lookups[b].size() > 0 && lookups[b][0].cycle <= cycle) begin
+          if (lookup_enable[b]) begin
+            if (!last_known[b] && last_valid[b] && last_line[b] == lookups[b][0].line && entry[b].size() > 0)
+              lose($sformatf("bank %0d: unknown whether the lookup in cycle %0d repeats the last line", b, cycle), cycle);
+            if (!(last_valid[b] && last_line[b] == lookups[b][0].line && (!last_known[b] || !last_stale[b]))) begin
+              busy = 1;
+              if (entry[b].size() > 0 && tag_read[b] && lookups[b][0].line[9:2] == entry[b][0].line[9:2])
+                between[b].push_back(lookups[b][0].line);
+            end
+            last_line[b] = lookups[b][0].line;
+            last_valid[b] = 1;
+            last_stale[b] = 0;
+            last_known[b] = 1;
+          end
+          void'(lookups[b].pop_front());
+        end
+
+        entry_was = entry[b].size() > 0;
+        predecode_was = predecode[b].size() > 0;
+        entry_written = 0;
+        if (entry_was && entry[b][0].cycle <= cycle && !busy) begin
+          if (!tag_read[b]) begin
+            tag_read[b] = 1;
+          end else begin
+            item = entry[b].pop_front();
+            entry_written = 1;
+            written_ids.push_back(item.id);
+            written_lines.push_back(item.line);
+            written_cycles.push_back(cycle);
+            written_between.push_back(between[b]);
+            if (last_valid[b] && last_line[b][9:2] == item.line[9:2])
+              last_stale[b] = 1;
+            tag_read[b] = 0;
+            between[b].delete();
+          end
+        end
+
+        moved = 0;
+        if (predecode_was && cycle >= predecode[b][0].cycle + 2 && (!entry_was || entry_written)) begin
+          item = predecode[b].pop_front();
+          item.cycle = cycle + 1;
+          entry[b].push_back(item);
+          tag_read[b] = 0;
+          between[b].delete();
+          moved = 1;
+        end
+
+        if (buffer[b].size() > 0 && buffer[b][0].cycle <= cycle) begin
+          if (!insert_enable[b]) begin
+            void'(buffer[b].pop_front());
+            slot_due[b].push_back(cycle + 3);
+          end else if (!predecode_was || moved) begin
+            item = buffer[b].pop_front();
+            item.cycle = cycle;
+            predecode[b].push_back(item);
+            slot_due[b].push_back(cycle + 3);
+          end
+        end
+        if (buffer[b].size() > INPUT_SLOTS)
+          lose($sformatf("bank %0d buffer holds %0d lines", b, buffer[b].size()), cycle);
+      end
+
+      // Credit queue
+      credit_left = queued > 0;
+      queued = queued - (credit_left ? 1 : 0) + returns;
+      return credit;
+    endfunction
+
+    // While inexact, only the line of each bank's last lookup is followed
+    function void track_lookups(longint cycle);
+      for (int b = 0; b < BANKS; b++)
+        while (lookups[b].size() > 0 && lookups[b][0].cycle <= cycle) begin
+          last_line[b] = lookups[b][0].line;
+          last_valid[b] = 1;
+          last_known[b] = 0;
+          void'(lookups[b].pop_front());
+        end
+    endfunction
+
+    function string coverage_text();
+      string text;
+      text = $sformatf("fill path: %0d bypasses, %0d staged reads (%0d ordered), stamp bits deciding %07b, %0d orders across the wrap, ",
+                       bypasses, reads, ordered_reads, stamp_bits, wrapped_orders);
+      text = {text, $sformatf("staging peak %0d (%0d cycles full), %0d reads beside a full bank, %0d bypasses beside a read of their bank, ",
+                              staging_peak, full_cycles, reads_beside_busy, bypass_beside_read)};
+      text = {text, $sformatf("%0d bypasses holding back their bank, window edges: %0d at 63, %0d at 64, %0d at 65, %0d cyclic, %0d outside, ",
+                              bypass_holds_read, window_63, window_64, window_65, window_cyclic, window_events)};
+      text = {text, $sformatf("%0d orders after a 62-line burst", link_orders)};
+      return text;
+    endfunction
+  endclass
+
+  // Fills and lookups, one bank or -1 per cycle, that shape staging from a quiet point: bank 0
+  // is held off its SRAMs and its lines stage, bursts for banks 3, 2 and 1 pass through
+  // staging, and a tail drawn from seed mixes fills and lookups. Seeds whose script reaches
+  // a given case of the stamp window were found by running this model over many seeds.
+  function automatic void window_script(int seed, int bursts, int held, int tail, ref int fills[$], ref int lookups[$]);
+    prng draws;
+    int fill_bank;
+    int lookup_bank;
+    int fill_left;
+    int lookup_left;
+    draws = new(seed);
+    fills.delete();
+    lookups.delete();
+    for (int c = 0; c < 22 + held; c++) begin
+      fills.push_back(c < 14 ? -1 : 0);
+      lookups.push_back(0);
+    end
+    for (int k = 0; k < bursts; k++)
+      for (int c = 0; c < 64; c++) begin
+        fills.push_back(c < 16 ? 3 - k % 3 : -1);
+        lookups.push_back(0);
+      end
+    fill_bank = -1;
+    lookup_bank = 0;
+    fill_left = 0;
+    lookup_left = 0;
+    for (int c = 0; c < tail; c++) begin
+      if (fill_left == 0) begin
+        fill_bank = int'(draws.below(5)) - 1;
+        fill_left = draws.range(1, 6);
+        // Two banks taking turns
+        if (draws.chance(30)) begin
+          fill_bank = 4 + int'(draws.below(12));
+          fill_left = draws.range(4, 16);
+        end
+      end
+      if (lookup_left == 0) begin
+        lookup_bank = int'(draws.below(4)) - 1;
+        if (lookup_bank == 3)
+          lookup_bank = -1;
+        lookup_left = draws.range(1, 12);
+      end
+      fill_left--;
+      lookup_left--;
+      fills.push_back(fill_bank < 4 ? fill_bank : (c % 2 == 0 ? (fill_bank - 4) % 4 : (fill_bank - 4) / 4 % 4));
+      lookups.push_back(lookup_bank);
+    end
+    for (int c = 0; c < 60; c++) begin
+      fills.push_back(-1);
+      lookups.push_back(-1);
+    end
+  endfunction
+
+  // Fills and lookups, one bank or -1 per cycle, for a burst of 63 lines of bank 0 into an
+  // empty staging buffer followed by a few lines of other. Bank 0 is held off its SRAMs until
+  // its 63rd line is staged (lead cycles less), then other is held for its run of fills and
+  // hold cycles more. Its staged lines become eligible when the 63rd line of bank 0 heads its
+  // bank, for the run and hold values that the model showed to reach that case.
+  function automatic void link_script(int other, int lead, int run, int hold, ref int fills[$], ref int lookups[$]);
+    fills.delete();
+    lookups.delete();
+    for (int c = 0; c < 14; c++) begin
+      fills.push_back(-1);
+      lookups.push_back(0);
+    end
+    for (int c = 0; c < 69; c++) begin
+      fills.push_back(0);
+      lookups.push_back(c < 69 - lead ? 0 : other);
+    end
+    for (int c = 0; c < run + hold; c++) begin
+      fills.push_back(c < run ? other : -1);
+      lookups.push_back(other);
+    end
+    for (int c = 0; c < 200; c++) begin
+      fills.push_back(-1);
+      lookups.push_back(-1);
+    end
+  endfunction
 
   // Prefetcher: accumulation table, footprint table, recently prefetched table and miss queue
 
