@@ -255,3 +255,107 @@ below names the check or run that closes it.
      - The README and the release records name each release by its commit
        (1.0 is 55dfbe1, 1.1 is e9cd6bc); the tags stay as a convenience.
      - README, section State of the work
+
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed as chip integration would take it, and its bench's
+surviving mutants were reviewed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 30 7 24 17
+
+   * - id
+     - finding
+     - detail
+     - severity
+     - fix
+     - closing check or run
+   * - R-5
+     - the hand-off SPEF is not the extraction that was signed off
+     - The hand-off SPEF was the flow's extraction, which has no via
+       resistance and reads the bank's capacitance 8.7% higher than
+       sign-off's. Read with it, the worst slacks moved by up to 13.3 ps
+       (bank ECO, functional mode, SS) and the port paths' by up to 6.1 ps.
+     - high
+     - ``make handoff`` extracts each design as sign-off does, from the
+       final DEF with the kit's via resistance, one file a corner.
+     - ``make check-handoff``: every net's capacitance and resistance
+       equal sign-off's, and 24 of 24 timing runs within 0.001 ps (record
+       *Hand-off views that time as sign-off*)
+   * - R-6
+     - scan shift cannot be timed from the hand-off set with the kit's
+       Liberty
+     - The kit's clock gates condition their clock arc so that OpenSTA
+       passes no rising edge in shift mode, which left 5,604 of the bank's
+       5,885 registers unclocked.
+     - high
+     - Each hand-off folder carries the kit's sequential Liberty with that
+       condition removed, written by ``make handoff`` from the installed
+       kit, and the integration notes list the files a timer reads.
+     - ``make check-handoff``: no unclocked register in either mode of the
+       four designs; release 1.2's set fails every run
+   * - R-7
+     - a mutant called harmless without a test or a shown cause
+     - The bank's survivor 106 inverts ``phase == WAY_CHOICE`` in the
+       capture of ``held_full`` in the insert unit.
+     - medium
+     - No sequence at the ports can make ``held_full`` differ, because the
+       set's valid bits change only by the insert unit's own write or by a
+       reset that also restarts the unit (record *Mutants of the fill-path
+       bench*, which also answers the top's survivor 91, the same
+       condition). Both stay survivors with that cause.
+     - open, with its cause: sign-off's mutant table lists it as survived
+   * - R-8
+     - a flow step that has never acted
+     - The finish stage's step that moves a clock gate one tree level
+       higher printed nothing on any layout.
+     - low
+     - The step is taken out.
+     - the top rebuilt from synthesis without it gives release 1.2's
+       databases byte for byte (record *Top finish stage, the clock-gate
+       step taken out*)
+   * - R-9
+     - the drain order across banks is not checked
+     - The top's survivor 10 holds bit 11 of staging link 61 at 1, bit 5 of
+       the stamp that decides which bank's staged line is the oldest, and
+       no check noticed. The bench checked staged lines only by their
+       arrival within 24 edges.
+     - medium
+     - The bench predicts, from the ports, every cycle's ``fill_credit``
+       and the write cycle of every insert, and checks both in every run,
+       with directed stamp-order cases inside the existing runs.
+     - the loop run fails with mutant 10 applied, on ``fill_credit``
+       (records *Testbench 2: the fill path to the cycle* and *Mutants of
+       the fill-path bench*)
+   * - R-10
+     - the specification's drain order is not the design's
+     - The interface said that the oldest staged line whose bank has a
+       free slot is sent, with no limit. The design compares seven-bit
+       stamps modulo 128, so a line that waits while 64 or more newer lines
+       pass staging can lose its place.
+     - medium
+     - The specification now gives the stamp, its 63-write window, the
+       exact credit, fill decision and insert timing, and what must still
+       hold beyond the window: one line read in every cycle without a
+       staging write while a bank is eligible, and one slot taken, of that
+       line's bank.
+     - open: beyond the window the design breaks both rules (below), so
+       the bench's staging run fails
+   * - R-11
+     - heads outside the stamp window lose a slot or stop the drain
+     - Two eligible heads exactly 64 writes apart are each older than the
+       other. Both banks' slots are taken and one line is read, so the other
+       bank keeps one slot fewer until the next core reset, and after four
+       such reads a bank takes no line at all. Three eligible heads whose
+       order is circular modulo 128 (stamps 7, 68 and 72) are each beaten
+       by another, so no line is read while nothing else changes, and the
+       staged lines and their credits wait. Both follow from the ports.
+     - high
+     - A functional ECO of the staging unit, filed as its own job. The RTL
+       is frozen for this release.
+     - open: ``test=staging`` fails on both cases (record *Testbench 2: the
+       fill path to the cycle*), listed in ``signoff/pending``
+

@@ -542,7 +542,10 @@ response, prefetch request and credit of the block. The self-checking top-level
 testbench is written from the specification by someone other than the RTL's
 author. It drives fetch, misses and an L2 model with a random latency,
 compares every lookup response and request with the model, and checks the
-credit, tag and staging rules by assertion. Every run must pass on the RTL
+credit, tag and staging rules by assertion. The model also follows the fill
+path cycle by cycle, as the interface's sections on credits, staging and
+insert timing fix it, and the bench compares ``fill_credit`` in every cycle
+and the cycle from which lookups see each insert. Every run must pass on the RTL
 and on the synthesized and final netlists. The kit gives only empty stub
 models of ``fakeram7_64x256`` and ``fakeram7_64x28``, so we simulate every
 SRAM with our own model.
@@ -560,7 +563,9 @@ workload         L2 offers a fill in every cycle in which it holds a credit, fet
                  ``FIGURE lookup_latency_cycles`` and gives the activity for power.
 random           random traffic on every port, checked against the model
 staging          starts with staged lines for three banks and a fill offered every cycle,
-                 staging must empty
+                 staging must empty; then heads 63, 64 and 65 stamp writes apart and three
+                 heads in circular order, each followed by a quiet point and four bypassed
+                 fills into every bank
 tags             all 64 tags outstanding, stray-tag fills, fills without a credit
 core_reset       core reset alone in mid-traffic, a lookup, miss and fill in the first cycle
                  after it, the L2 model leaving reset as late as allowed
@@ -573,8 +578,10 @@ ring             frames to every node, accesses at and below the minimum spacing
 directed         footprint and predecode cases: a trained region missed line by line, a
                  stray visit ORed into a stored footprint, every branch type, a 32-bit
                  instruction at halfword 31, a fifth branch in a line
-loop             one line looked up every cycle while fills arrive, prints
-                 ``FIGURE fill_lines_per_kcycle``
+loop             staged lines ordered by every stamp bit, across the stamp's wrap and with
+                 staging full, beside a busy bank and beside bypasses; bursts of 63 staged
+                 lines of one bank drained against another bank's; then one line looked up
+                 every cycle while fills arrive, prints ``FIGURE fill_lines_per_kcycle``
 replacement      full sets refilled in orders that reach every pseudo-LRU choice; then, after a
                  core reset, every set of every bank filled in the order 0, 1, 2, 3, 0, 2,
                  1, 3 with each victim checked by lookup, and refills of present lines

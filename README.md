@@ -20,6 +20,17 @@ east region, and the L2 ports, tracker and staging SRAMs in the south arm.
 
 ## State of the work
 
+Release 1.3 is not made. Its job answered the bench's surviving mutants
+and made the hand-off views time as sign-off does (`runs/handoff_2.rst`),
+but the bench's new drain-order checks, written from the corrected
+specification, found a fault of the frozen staging unit: two heads 64
+stamp writes apart take a slot that never comes back, and three heads in
+circular order stop the drain (`runs/bench_2.rst`, design review R-11).
+The staging run fails on it and stands in `signoff/pending` with the
+coverage and mutant checks that its failure stops. The fix is a functional
+ECO of its own. Release 1.2 (commit bd09e59) stays the latest release, and
+the layouts are unchanged since (`runs/finish_clock_gate_1.rst`).
+
 Release 1.2 cuts the buffers that release 1.1 carried, at their causes and
 with no RTL or bench change: scan chains ordered along the clock tree's
 leaves at both levels, hold margins measured stage by stage, and no
@@ -61,6 +72,19 @@ extraction rules.
 | DRC and LVS | pass at both levels | pass at both levels |
 | no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.50 / 9.45 um | 9.72 / 9.72 um |
 
+Mutants and coverage (the specification asks for 85% of 30 mutants and
+70% of 20 more in control logic, and 90% of lines and branches). Release
+1.2's figures are those of its sign-off runs. The fill-path bench's come
+from sign-off's checks run with its failing `test=staging` left out, since
+the checks do not run while a run fails (`runs/mutants_2.rst`):
+
+| figure | release 1.2 bench | fill-path bench, `test=staging` left out |
+|---|---|---|
+| top mutants, all / control | 29 of 30 / 19 of 20; survivors 10 and 91 | 30 of 30 / 20 of 20; 10 caught by `test=loop`, 91 set aside |
+| bank mutants, all / control | 30 of 30 / 19 of 20; survivor 106 | 30 of 30 / 19 of 20; survivor 106, no test can exist |
+| coverage, lines / branches | top 99.5% / 99.1%; bank 99.1% / 98.4% | the same |
+| runs passing on the RTL | 12 of 12 | 11 of 12 (`test=staging` fails on the staging fault) |
+
 The targets of the buffer work, on the closed design (placed cells without
 fill, decap, taps and macros; `make cell-kinds`). Release 1.1's counts are
 those of its layouts (commit e9cd6bc, `runs/scan_order_1.rst`), release
@@ -87,21 +111,17 @@ switch. The block's power is 187.1 mW at TT against 187.8 mW.
 
 Open, each written down with its reason:
 
-- The bench, locked at release 1.1, lets one mutant of the top survive:
-  bit 11 of staging link 61 held at 1, a bit of the write stamp that picks
-  the oldest staged line across banks. Its staging checks do not catch a
-  wrong choice there. The bank's one survivor changes `held_full`'s capture
-  to a value that cannot differ (`runs/release_3.rst`).
-- The hand-off SDC's own check (`make check-handoff-sdc`) compares with
-  sign-off's figures on sign-off's own extraction and Liberty copies. With
-  the hand-off SPEF, which is the flow's extraction without via resistance,
-  and the kit's Liberty, whose clock gates carry a condition on their clock
-  arc, the port figures differ by up to 8.1 ps and shift mode loses its
-  gated registers (integration notes, section Hand-off views).
+- The staging unit beyond its stamp window (above): the bench's
+  `test=staging` fails, on the RTL and so on the netlists, and sign-off's
+  coverage and mutant checks cannot run while a run fails. We measured both
+  with that run left out (`runs/mutants_2.rst`).
+- Two mutants survive with a shown cause and no test: the bank's 106 and
+  the top's 91 change when the insert unit's `held_full` loads, and no
+  sequence at the ports can change the value it holds
+  (`runs/mutants_2.rst`). The top's mutant 10 is now caught by the loop
+  run.
 - A bank clock pin that needs less than one buffer's delay keeps up to
   8.5 ps between its registers and the top's (`runs/buffers_1.rst`).
-- The finish stage's step that moves a clock gate one tree level higher has
-  not acted on any layout yet.
 - Crosstalk is not analysed, by sign-off or by us.
 - The top's own logic still gathers near the hub and the banks' pin edges;
   the spare gates fill the rest of the arms.
@@ -137,8 +157,10 @@ figures with `runs/signoff.csv` and allows nothing open.
 `make hold-margin-bank` (and `-top`) compares, endpoint by endpoint, the
 hold slack that each stage's repair left with the routed slack, and `make
 cell-kinds`, `repair-image-top` and `repair-nets-top` count, draw and trace
-the buffers by kind. `make check-handoff-sdc` times each hand-off SDC in a
-session without the sign-off installation against sign-off's port figures.
+the buffers by kind. `make check-handoff` reads each hand-off set as chip
+integration will, without the sign-off installation, and compares its
+parasitics and its timing at every mode and corner with the sign-off runs
+(`check-handoff-sdc` is the same target).
 `.ci/run` is the landing test. Stages rerun when the content of their inputs
 or the thread count changes. Both levels reorder their scan chains along the
 clock tree's leaves in the tree stage (`flow/scan_order.tcl`).
