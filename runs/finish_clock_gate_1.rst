@@ -40,5 +40,7 @@ top ECO ``final.def``       f59ce97e     f59ce97e
 The bank's stages do not read the script, so they were not run again. The
 top ECO's stamps did not change either, because its input, the top's final
 database, came out byte for byte the same, so the ECO was not run again.
-The release run rebuilds all four from a clean checkout and compares them
-again.
+The next release run rebuilds all four from a clean checkout and compares
+them again. The top ECO was run again later in the same build, after its
+stamp stopped naming the checkout's absolute path and after a comment of
+its script changed, and gave the same DEF both times (f59ce97e).
