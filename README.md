@@ -132,6 +132,12 @@ steps in 1,445 s (24 min); its layout steps took 18 minutes, its function
 checks (lock, design, bench, coverage, mutants) 24 minutes beside them on
 cores of their own. Release 1.1's rehearsal took 1,246 s.
 
+On commit 3e37ba9, with the fill-path bench, the same rehearsal passed 13
+of 13 steps in 1,175 s. Its function steps end in SIGNOFF PARTIAL with the
+bench, coverage and mutant checks open, as `signoff/pending` lists them:
+the bench's `test=staging` fails on the staging fault, and coverage and
+mutants do not run while a run fails.
+
 ## Building
 
 The flow is our own Tcl, one script per stage with a checkpoint, driven by
