@@ -115,6 +115,9 @@ cause above. The coverage misses are the ring node's lines that were
 missed before (``teruelo_ring_node.sv`` lines 127 to 132 and the else at
 line 77).
 
-Not run: gate-level simulation of the new bench (its staging run fails on
-the RTL, so it would fail on the netlists too), and the mutant runs with
+Gate-level simulation of the same bench (``--only gatesim``, release 1.2's
+synthesized and final netlists, which are this commit's) passes 22 of 24
+items at each level. Only ``synth/test=staging`` and
+``final/test=staging`` fail, from every start, with the RTL's first error
+line, as ``signoff/pending`` lists them. Not run: the mutant checks with
 ``--seed`` for another draw.
