@@ -115,11 +115,20 @@ Open, each written down with its reason:
   `test=staging` fails, on the RTL and so on the netlists, and sign-off's
   coverage and mutant checks cannot run while a run fails. We measured both
   with that run left out (`runs/mutants_2.rst`).
-- Two mutants survive with a shown cause and no test: the bank's 106 and
-  the top's 91 change when the insert unit's `held_full` loads, and no
-  sequence at the ports can change the value it holds
-  (`runs/mutants_2.rst`). The top's mutant 10 is now caught by the loop
-  run.
+- The bank's mutant 106 survives with a shown cause and no test: it
+  changes when the insert unit's `held_full` loads, and no sequence at the
+  ports can change the value it holds. The top's 91, the same condition,
+  survived release 1.2's run and was set aside by the command's rule in
+  ours (`runs/mutants_2.rst`). The top's mutant 10 is now caught by the
+  loop run.
+- The bench leaves the victim way free where a lookup reads a set between
+  an insert's tag read and its write, does not check the edge at which a
+  configuration write lands, and its burst case for the staging links
+  relies on staging taking the lowest free entry, which the specification
+  does not state (`runs/bench_2.rst`).
+- The ECOs' hand-off sets are read with the late kit update's Liberty,
+  which their folders do not carry, and OpenSTA is the only timer tried on
+  the hand-off sets (`runs/handoff_2.rst`).
 - A bank clock pin that needs less than one buffer's delay keeps up to
   8.5 ps between its registers and the top's (`runs/buffers_1.rst`).
 - Crosstalk is not analysed, by sign-off or by us.
