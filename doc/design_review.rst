@@ -306,7 +306,8 @@ surviving mutants were reviewed with it.
        set's valid bits change only by the insert unit's own write or by a
        reset that also restarts the unit (record *Mutants of the fill-path
        bench*, which also answers the top's survivor 91, the same
-       condition). Both stay survivors with that cause.
+       condition). 106 stays a survivor with that cause; the command set
+       91 aside by its own rule in the new run.
      - open, with its cause: sign-off's mutant table lists it as survived
    * - R-8
      - a flow step that has never acted

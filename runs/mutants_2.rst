@@ -55,9 +55,9 @@ keeps one value, both mutants write the same way as the design, and no
 sequence at the block's or the bank's ports can tell them apart.
 
 Sign-off's proof cuts the way-state instance out of the insert unit, so it
-sees the valid bits as free inputs and cannot find this. Both stay listed as
-survivors with this cause, and no proof of our own stands in for the
-command's.
+sees the valid bits as free inputs and cannot find this. Survivor 106 stays
+listed with this cause, and no proof of our own stands in for the
+command's. Survivor 91 was set aside by the command in the run below.
 
 After
 -----
