@@ -193,17 +193,19 @@ staged line returns its credit in the cycle in which it is read from
 staging.
 
 The block counts the credits that the L2 holds (granted, less fills
-sampled). A fill sampled while that count is 0 is dropped and counted
+sampled). A credit counts for fills sampled after the edge at which the L2
+samples it. A fill sampled while that count is 0 is dropped and counted
 (``FILLS_DROPPED``), returns no credit and leaves its tag as it was.
 
 Tags
 ^^^^
 
-Each request carries a free tag, the lowest-numbered one, which becomes
-outstanding when ``pf_valid`` and ``pf_ready`` are both 1. A fill frees its
-tag at once, and the tag may leave with a request in the next cycle. A fill
-whose tag is not outstanding is dropped, counted (``FILLS_DROPPED``), and
-its credit is returned. At most 64 requests are outstanding, and with none
+Each request carries a tag, which becomes outstanding when ``pf_valid`` and
+``pf_ready`` are both 1. A request takes the lowest tag that is free in the
+cycle before it is first presented, and keeps it while it is held. A fill
+sampled at edge N frees its tag for requests first presented in cycle N+2.
+A fill whose tag is not outstanding is dropped, counted (``FILLS_DROPPED``),
+and its credit is returned. At most 64 requests are outstanding, and with none
 free ``pf_valid`` stays 0.
 
 The fill's line is the virtual line address of its tag's request. It goes to
@@ -263,7 +265,8 @@ Cases on one line or resource:
 ======================================  =====================================================
 case                                    outcome
 ======================================  =====================================================
-the same line filled twice              both are inserted, the second overwrites the first's way
+the same line filled twice              both are inserted; the one written into the bank last stays, which is
+                                        the earlier fill when it waited in staging while the later one bypassed
 lookup and insert on one set            lookup sees the set before or after the insert
 bypass and staged line for one bank     the bypass reaches the bank first, the staged line a cycle later
 two fills for one bank in one cycle     impossible: the fill port takes one fill a cycle
@@ -327,8 +330,12 @@ Prefetch
 
 A miss (``miss_valid``) enters a four-entry miss queue. A miss sampled while
 the queue is full is dropped and counted (``MISSES_DROPPED``). The queue is
-full when all four entries are held at the sampling edge; an entry that leaves
-in the same cycle makes no room. With prefetch
+full when all four entries are held at the sampling edge, and an entry that
+leaves in the same cycle makes no room. A miss leaves the queue when its
+handling starts, once every request of the previous miss has been generated.
+Generated requests wait in three registers ahead of ``pf_valid``, so with
+``pf_ready`` held at 0 the block takes seven misses of one line each and
+drops the eighth. With prefetch
 disabled (``CONFIG.prefetch_enable`` = 0) misses are ignored and not counted.
 Misses are handled one at a time in arrival order, and all requests of one
 miss leave before those of the next.
@@ -366,8 +373,9 @@ associative entries of region and 32-bit footprint), unless
 the next entry in round-robin order. The region that leaves is written to the
 footprint table: its footprint is ORed into the stored one if the region is
 there, else it takes the lowest-numbered invalid way, else the set's
-tree-PLRU victim (same rule as the banks). The set is ``region[7:0]`` and the
-tag ``region[36:8]``.
+tree-PLRU victim (same rule as the banks). Only footprint writes touch the
+PLRU bits, and miss reads do not. The set is ``region[7:0]`` and the tag
+``region[36:8]``.
 
 A write reaches the footprint table no later than 16 edges after its region
 left the accumulation table. Writes wait in a two-entry queue behind miss
@@ -477,7 +485,7 @@ address  name                reset  content
 0x10     LOOKUPS             0      lookups to this bank
 0x11     HITS                0      lookups answered with hit 1
 0x12     INSERTS             0      lines written into the SRAMs
-0x13     BRANCHES_DROPPED    0      branches after the fourth of a line
+0x13     BRANCHES_DROPPED    0      branches after the fourth of a line, counted when the line enters the entry register
 0x14     REPEATS             0      lookups answered from the last-line register
 =======  ==================  =====  ======================================================
 
@@ -498,7 +506,8 @@ Resets
 Both resets are asynchronous active-low inputs. Each is synchronized in the
 top by two flip-flops of its own clock and then passed through matched
 register stages, so that the top and all four banks leave reset on the same
-edge. Both clocks must run while either reset is low.
+edge. Both clocks must run while either reset is low. ``ring_clk`` may stop
+while both resets are high and no ring access is in flight.
 
 After power-up the outputs are unknown until the first reset has reached the
 logic (edge F4 below). Outputs are judged only from then on.
@@ -521,12 +530,11 @@ taken is sampled at E4 of ``ring_clk``.
 
 Entering reset passes through the same synchronizer and stages. Let F0 be
 the first ``core_clk`` edge that samples ``core_rst_n`` low. The logic is in
-reset from F3 on, so transfers sampled at F0 to F3 may still be taken and
-valid outputs may still be 1 up to the cycle after F3. From F4 until E4,
-lookups, misses and fills are not taken, and ``lookup_resp_valid``,
-``pf_valid`` and ``fill_credit`` are 0. The ring follows the same rule on
-``ring_clk``: from F4 of ``ring_clk`` until its E4, ring bytes are not taken
-and ``ring_out_valid`` is 0.
+reset from F3 on, so transfers sampled at F0 to F3 may still be taken.
+Transfers sampled at F4 to E3 are not taken, and ``lookup_resp_valid``,
+``pf_valid`` and ``fill_credit`` are 0 when sampled at F5 to E4. The ring
+follows the same rule on ``ring_clk``: bytes sampled at its F4 to E3 are not
+taken, and ``ring_out_valid`` is 0 when sampled at its F5 to E4.
 
 Minimum lengths
 ^^^^^^^^^^^^^^^
@@ -556,7 +564,9 @@ through every node, a write or read taken during the core reset is dropped
 with ok 0, and a pending access is abandoned (a read's value is then never
 ready). The ring side sees the core reset through a synchronizer, so a write
 or read taken up to three ``ring_clk`` cycles after ``core_rst_n`` falls may
-still leave with ok 1 and then be abandoned.
+still leave with ok 1 and then be abandoned. A write or read taken up to
+three ``ring_clk`` cycles after the core domain leaves reset may still be
+dropped with ok 0, without setting the overrun flag.
 
 Ring reset alone returns the ring nodes, their pending accesses, fetched
 values and overrun flags to idle. A write that reached the core domain before
