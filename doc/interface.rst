@@ -203,10 +203,11 @@ Tags
 Each request carries a tag, which becomes outstanding when ``pf_valid`` and
 ``pf_ready`` are both 1. A request takes the lowest tag that is free in the
 cycle before it is first presented, and keeps it while it is held. A fill
-sampled at edge N frees its tag for requests first presented in cycle N+2.
-A fill whose tag is not outstanding is dropped, counted (``FILLS_DROPPED``),
-and its credit is returned. At most 64 requests are outstanding, and with none
-free ``pf_valid`` stays 0.
+sampled at edge N frees its tag for requests first presented in cycle N+2. A
+fill whose tag is not outstanding is dropped, counted (``FILLS_DROPPED``),
+and its credit is returned. A fill sampled at the edge at which the request
+with its tag is taken is a fill of a tag that is not outstanding. At most 64
+requests are outstanding, and with none free ``pf_valid`` stays 0.
 
 The fill's line is the virtual line address of its tag's request. It goes to
 bank ``vline[1:0]``.

@@ -3,7 +3,9 @@
 // linked list, and each list head carries the stamp of the write that
 // staged it. In a cycle without a staging write, the oldest head whose bank
 // has a slot left after this cycle's bypass is read, and its read data is
-// loaded into that bank's dispatch register at the next edge.
+// loaded into that bank's dispatch register at the next edge. Where the
+// stamps give no single oldest head, the lowest-numbered eligible bank's
+// head is read instead.
 module teruelo_top_staging (
   input  logic            core_clk,
   input  logic            core_rst_n,
@@ -39,6 +41,9 @@ module teruelo_top_staging (
   logic [5:0]        popped_entry;
   logic [3:0]        eligible;
   logic [3:0]        oldest;
+  logic              single_oldest;
+  logic [3:0]        candidates;
+  logic [3:0]        chosen;
   logic              read_valid;
   logic [1:0]        read_bank;
   logic [5:0]        read_entry;
@@ -47,9 +52,9 @@ module teruelo_top_staging (
   logic [83:0]       side_write;
   logic [83:0]       side_read;
 
-  // Stamps are compared modulo 128. A line that waits while 64 or more
-  // newer lines pass through staging can lose its place, which only changes
-  // the order of inserts.
+  // Stamps are compared modulo 128, which orders heads written within 63
+  // writes of each other. Further apart, two heads can each be older than the
+  // other (64 apart) or none can be oldest (three in circular order).
   function automatic logic is_older(logic [6:0] stamp, logic [6:0] other);
     logic [6:0] difference;
     difference = stamp - other;
@@ -84,7 +89,12 @@ module teruelo_top_staging (
     end
   end
 
-  assign read_take  = write_valid ? 4'b0 : oldest;
+  // fixed priority where the stamps give no single oldest head
+  assign single_oldest = oldest != '0 && (oldest & (oldest - 4'd1)) == '0;
+  assign candidates    = single_oldest ? oldest : eligible;
+  assign chosen        = candidates & ~(candidates - 4'd1);
+
+  assign read_take  = write_valid ? 4'b0 : chosen;
   assign read_valid = |read_take;
 
   always_comb begin

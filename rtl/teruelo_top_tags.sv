@@ -5,7 +5,9 @@
 // the tag becomes outstanding when the L2 takes it. The tracker entry of the
 // tag is written with the request's virtual line one edge after the load.
 // An accepted fill frees its tag in the same cycle in which the fill unit
-// reads the entry, so the tag can be handed to the next request at once.
+// reads the entry, so the tag can be handed to the next request at once. A
+// fill sampled at the edge that took its tag's request is judged as the L2
+// stood before that edge, so its tag counts as not outstanding.
 module teruelo_top_tags (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -30,6 +32,10 @@ module teruelo_top_tags (
 );
 
   logic [63:0]       outstanding;
+  logic              taken_last;
+  logic [5:0]        taken_tag;
+  logic              fill_on_taken;
+  logic              fill_outstanding;
   logic [63:0][41:0] tracker_vline;
   logic [63:0]       reserved;
   logic [63:0]       releasing;
@@ -51,7 +57,7 @@ module teruelo_top_tags (
 
   // tag state
   assign reserved  = pf_valid ? 64'(1) << pf_tag : '0;
-  assign releasing = fill_with_credit ? (64'(1) << fill_tag) & outstanding : '0;
+  assign releasing = fill_with_credit && fill_outstanding ? 64'(1) << fill_tag : '0;
   assign free_now  = ~outstanding & ~reserved;
   assign available = free_now | releasing;
 
@@ -76,10 +82,20 @@ module teruelo_top_tags (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       outstanding <= '0;
+      taken_last  <= 1'b0;
     end else begin
       outstanding <= (outstanding | (prefetch_taken ? 64'(1) << pf_tag : '0)) & ~releasing;
+      taken_last  <= prefetch_taken;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    taken_tag <= pf_tag;
+  end
+
+  // fill check, without the tag taken at the fill's own edge
+  assign fill_on_taken    = taken_last && taken_tag == fill_tag;
+  assign fill_outstanding = outstanding[fill_tag] && !fill_on_taken;
 
   // holding register
   assign candidate_ready = !held;
@@ -142,7 +158,7 @@ module teruelo_top_tags (
     );
   end
 
-  assign fill_tag_outstanding = outstanding[fill_tag];
+  assign fill_tag_outstanding = fill_outstanding;
   assign fill_tag_vline       = tracker_vline[fill_tag];
 
 endmodule
