@@ -49,7 +49,7 @@ bank_module := teruelo_bank
 define level_rules
 $(1)_dir := $(BUILD_ROOT)/$(1)
 $(1)_sdc ?= $$(wildcard constraints/*_$(1)_*.sdc)
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) image-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) image-$(1) abstract-$(1) clean-$(1)
 
 $$($(1)_dir)/synth.stamp: FORCE
 	$$(call stamp,$$(call design_files,$(1)) $(DESIGNS)/$(1).json tools/synth.tcl tools/tools.mk flow/kit.tcl flow/$(1).tcl $$($(1)_sdc),$$(SYNTH_STAMP))
@@ -127,13 +127,6 @@ $$($(1)_dir)/final.png: $$($(1)_dir)/final.odb scripts/layout_image.tcl
 	BUILD_DIR=$$($(1)_dir) IMAGE=$$@ IMAGE_WIDTH=480 $$(LAYOUT_IMAGE) scripts/layout_image.tcl \
 	  > $$($(1)_dir)/logs/image.log 2>&1 || { tail -30 $$($(1)_dir)/logs/image.log; exit 1; }
 
-$$($(1)_dir)/check_floorplan.log: $$($(1)_dir)/place.odb scripts/check_floorplan.tcl flow/$(1).tcl signoff/$(1).limits.toml
-	@echo "[$(1)] floorplan and scan check"
-	LEVEL=$(1) BUILD_DIR=$$($(1)_dir) THREADS=$$(THREADS) $$(PNR) scripts/check_floorplan.tcl > $$@.new 2>&1 \
-	  || { grep -E "^(ok|FAIL) |check_floorplan|Error" $$@.new; exit 1; }
-	@grep -E "^(ok|FAIL) |check_floorplan" $$@.new
-	@mv $$@.new $$@
-
 $$($(1)_dir)/abstract.stamp: FORCE $$($(1)_dir)/final.odb
 	$$(call stamp,$$($(1)_dir)/final.odb flow/abstract.tcl flow/$(1).tcl $$(flow_common) $$($(1)_sdc),$$(PNR_STAMP))
 
@@ -150,14 +143,13 @@ synth-$(1): $$($(1)_dir)/synth.v
 floorplan-$(1): $$($(1)_dir)/floorplan.odb
 pdn-$(1): $$($(1)_dir)/pdn.odb
 scan-$(1): $$($(1)_dir)/scan_stitch.odb
-place-$(1): $$($(1)_dir)/place.odb $$($(1)_dir)/check_floorplan.log
+place-$(1): $$($(1)_dir)/place.odb
 cts-$(1): $$($(1)_dir)/cts.odb
 route-$(1): $$($(1)_dir)/route.odb
 final-$(1): $$($(1)_dir)/final.odb
 gds-$(1): $$($(1)_dir)/final.gds
 image-$(1): $$($(1)_dir)/final.png
 abstract-$(1): $$($(1)_dir)/abstract/$$($(1)_module).lef $$(foreach corner,SS TT FF,$$($(1)_dir)/abstract/$$($(1)_module)_$$(corner).lib)
-check-floorplan-$(1): $$($(1)_dir)/check_floorplan.log
 clean-$(1):
 	rm -rf $$($(1)_dir)
 endef
@@ -170,6 +162,42 @@ $(eval $(call level_rules,bank))
 -include flow/gaps.mk
 -include flow/handoff.mk
 -include flow/hold.mk
+
+# Floorplan and scan check of each level's placed layout, which its
+# placement target waits for. The top's check reads the bank's settings for
+# the chains through the banks. FLOORPLAN_EDITS may name a script that
+# changes the loaded layout first, to see the check fail on a bad input;
+# that run checks the placed layout as it stands and keeps its log in the
+# checks folder.
+FLOORPLAN_EDITS ?=
+
+# $(1) level, $(2) log, $(3) script of edits
+define floorplan_check
+	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) CHECK_EDITS=$(3) $(PNR) scripts/check_floorplan.tcl > $(2).new 2>&1 \
+	  || { grep -E "^(ok|FAIL) |check_floorplan|Error" $(2).new; exit 1; }
+	@grep -E "^(ok|FAIL) |check_floorplan" $(2).new
+	@mv $(2).new $(2)
+endef
+
+define floorplan_check_rules
+.PHONY: check-floorplan-$(1) check-floorplan-edited-$(1)
+
+$(BUILD_ROOT)/$(1)/check_floorplan.log: $(BUILD_ROOT)/$(1)/place.odb scripts/check_floorplan.tcl flow/$(1).tcl flow/bank.tcl signoff/$(1).limits.toml
+	@echo "[$(1)] floorplan and scan check"
+	$$(call floorplan_check,$(1),$$@)
+
+place-$(1): $(BUILD_ROOT)/$(1)/check_floorplan.log
+
+check-floorplan-$(1): $(BUILD_ROOT)/$(1)/check_floorplan.log
+	@grep -E "^(ok|FAIL) |check_floorplan" $$<
+
+check-floorplan-edited-$(1):
+	@test -f "$$(FLOORPLAN_EDITS)" || { echo "FLOORPLAN_EDITS names no script"; exit 1; }
+	@mkdir -p $$(check_dir)
+	$$(call floorplan_check,$(1),$$(check_dir)/check_floorplan_edited_$(1).log,$$(abspath $$(FLOORPLAN_EDITS)))
+endef
+
+$(foreach level,bank top,$(eval $(call floorplan_check_rules,$(level))))
 
 FORCE:
 
@@ -391,7 +419,7 @@ SIGNOFF_CPUS ?= 8-14
 SIGNOFF_JOBS ?= 7
 SIGNOFF_MODE ?= --record
 signoff_configs := bank top bank_eco top_eco
-signoff_steps := check-power-sources checks flat-timing clocks-top ir-levels check-gaps-top
+signoff_steps := check-floorplan-top check-power-sources checks flat-timing clocks-top ir-levels check-gaps-top
 eco_signoff_steps := check-frozen-except checks check-gaps-top flat-timing
 eco_check_vars = CHECK_BANK_DIR=$(BUILD_ROOT)/bank_eco CHECK_TOP_DIR=$(BUILD_ROOT)/top_eco check_dir=$(BUILD_ROOT)/checks_eco \
   IR_TOP_RUN=$(BUILD_ROOT)/signoff/top_eco IR_BANK_RUN=$(BUILD_ROOT)/signoff/bank_eco IR_TOP_DEF=$(BUILD_ROOT)/top_eco/final.def \
