@@ -603,8 +603,10 @@ flat timing                             the top's netlist with the four banks' n
                                         parasitics, timed flat at every mode and corner
 targets not measured by sign-off        SLVT at most 28% of cells at each level and in the block,
                                         outline, plain channels at most 12 um, starting
-                                        utilization, pin edges, macro orientation, chains and
-                                        routing layers, no banned instance after the ECO, and
+                                        utilization, pin edges, macro orientation, chains (at
+                                        the top also those through the banks, each on the
+                                        bank chain's clock) and routing layers, no banned
+                                        instance after the ECO, and
                                         clock-path slew on the final layout if the SDC limits it
 ======================================  ==============================================================
 

@@ -151,7 +151,9 @@ mutants do not run while a run fails.
 
 The flow is our own Tcl, one script per stage with a checkpoint, driven by
 make. `make bank` builds the bank from RTL to GDS and its abstract, `make top`
-builds the top on that abstract to GDS, and `make checks` runs our own checks
+builds the top on that abstract to GDS, and each waits for its placed
+layout to pass `make check-floorplan-bank` (or `-top`), which holds it to
+the floorplan and scan plan. `make checks` runs our own checks
 (scan shift, four-state reset, SLVT share, equivalence). `make flat-timing`,
 `make clocks-top` and `make ir-levels` time the levels flat, hold the top's
 port registers to the plan's 30 ps and add the levels' drops (`make
