@@ -343,8 +343,7 @@ surviving mutants were reviewed with it.
        hold beyond the window: one line read in every cycle without a
        staging write while a bank is eligible, and one slot taken, of that
        line's bank.
-     - open: beyond the window the design breaks both rules (below), so
-       the bench's staging run fails
+     - the bench's staging run, on the window-edge cases of R-11
    * - R-11
      - heads outside the stamp window lose a slot or stop the drain
      - Two eligible heads exactly 64 writes apart are each older than the
@@ -355,8 +354,39 @@ surviving mutants were reviewed with it.
        by another, so no line is read while nothing else changes, and the
        staged lines and their credits wait. Both follow from the ports.
      - high
-     - A functional ECO of the staging unit, filed as its own job. The RTL
-       is frozen for this release.
-     - open: ``test=staging`` fails on both cases (record *Testbench 2: the
-       fill path to the cycle*), listed in ``signoff/pending``
+     - Where the stamps give no single oldest head, the staging unit reads
+       the head of the lowest-numbered eligible bank. Inside the window the
+       oldest head is still read. Both levels are laid out again on the
+       mended RTL.
+     - ``test=staging`` passes on the RTL and on both netlists (record
+       *Both levels on the mended RTL*)
+   * - R-12
+     - a stray fill at its tag's handshake edge is accepted
+     - A request with tag T is held by ``pf_ready`` at 0. At the edge that
+       takes it, a fill with tag T arrives. The fill unit checks the tag a
+       cycle later, against outstanding bits that already hold T, so the
+       fill is accepted under the request's line and frees T. The next
+       request carries T while the L2 still holds the first, whose fill is
+       then inserted under the second request's line.
+     - high
+     - The tag check and the release leave out the tag taken at the fill's
+       own sampling edge, from a register of the last taken tag, as the
+       credit count already does. The Tags section states the rule.
+     - a directed case of the bench fails on the old RTL and passes on the
+       mended one (record *Both levels on the mended RTL*)
+   * - R-13
+     - the top's floorplan and scan targets are checked nowhere
+     - The floorplan check was built and run for the bank only, so the
+       top's pin edges by port group, its macro orientation and its chains
+       were not checked. The top's scan simulation shifts both clocks in
+       phase, so a chain mixing ``core_clk`` and ``ring_clk`` would still
+       shift, while the shift SDC drops hold between the clocks because no
+       chain mixes them.
+     - medium
+     - The floorplan check also serves the top: edges by port group, macro
+       orientation, keep-outs, utilization, every chain on one clock
+       including the hops into the banks' chains, and routing layers. It
+       runs from ``make top``, CI and ``make signoff``.
+     - the top's check on the new layout, and its bad case in
+       ``tests/cases``
 
