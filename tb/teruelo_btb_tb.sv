@@ -444,25 +444,33 @@ module teruelo_btb_tb;
     end
   endfunction
 
-  // The fill of the request that the L2 holds at index
-  function automatic void send_queued(int index);
+  function automatic void send_fill(int tag, logic [45:0] pline);
     logic [511:0] data;
     logic [31:0] bitmap;
-    fill_content(l2_queue[index].pline, data, bitmap);
+    fill_content(pline, data, bitmap);
     fill_valid = 1'b1;
-    fill_tag = l2_queue[index].tag;
+    fill_tag = tag;
     fill_data = data;
     fill_bitmap = bitmap;
+  endfunction
+
+  // The fill of the request that the L2 holds at index
+  function automatic void send_queued(int index);
+    send_fill(l2_queue[index].tag, l2_queue[index].pline);
     l2_queue.delete(index);
   endfunction
+
+  // Set by a test: the next request held by pf_ready is taken in the same cycle as a fill
+  // that carries its tag and the content of handshake_fill_pline
+  bit handshake_fill = 0;
+  logic [45:0] handshake_fill_pline;
+  longint handshake_fill_edge = -1;
 
   task automatic drive_core();
     bit valid;
     logic [47:0] pc;
     logic [41:0] vline;
     logic [39:0] pframe;
-    logic [511:0] data;
-    logic [31:0] bitmap;
     int pick;
     longint next_edge;
     next_edge = edge_count + 1;
@@ -486,8 +494,13 @@ module teruelo_btb_tb;
     fill_tag = rng.next();
     fill_data = {16{rng.next()}};
     fill_bitmap = rng.next();
-    // A scripted cycle: a fill of any line of the bank the L2 holds, or none
-    if (script_banks.size() > 0) begin
+    if (handshake_fill && request_waiting && l2_credits > 0 && core_rst_n) begin
+      pf_ready = 1'b1;
+      send_fill(request_tag, handshake_fill_pline);
+      handshake_fill = 0;
+      handshake_fill_edge = next_edge;
+    end else if (script_banks.size() > 0) begin
+      // A scripted cycle: a fill of any line of the bank the L2 holds, or none
       pick = script_banks[0] < 0 || l2_credits == 0 ? -1 : -2;
       if (pick == -2)
         foreach (l2_queue[i])
@@ -501,11 +514,7 @@ module teruelo_btb_tb;
     end else if (l2_injects.size() > 0 && l2_injects[0].tag < 0) begin
       void'(l2_injects.pop_front());
     end else if (l2_injects.size() > 0 && (l2_injects[0].ignore_credit || l2_credits > 0)) begin
-      fill_content(l2_injects[0].pline, data, bitmap);
-      fill_valid = 1'b1;
-      fill_tag = l2_injects[0].tag;
-      fill_data = data;
-      fill_bitmap = bitmap;
+      send_fill(l2_injects[0].tag, l2_injects[0].pline);
       void'(l2_injects.pop_front());
     end else if (!l2_hold && l2_credits > 0 && core_rst_n) begin
       pick = l2_pick(next_edge);
@@ -604,6 +613,7 @@ module teruelo_btb_tb;
     bit maybe;
     bit credit_expected;
     bit path_was_exact;
+    bit fill_tag_outstanding;
     int found;
     logic [115:0] slots;
     stamp = edge_count;
@@ -691,6 +701,10 @@ module teruelo_btb_tb;
     if (lookup_resp_valid === 1'b1 && !lookup_resp_hit && {lookup_resp_type, lookup_resp_offset, lookup_resp_target} !== '0)
       fail("lookup response without a hit has nonzero type, offset or target");
 
+    // A request taken at this edge makes its tag outstanding only after the edge, so a fill
+    // of that tag sampled at the same edge is stray
+    fill_tag_outstanding = tag_outstanding[fill_tag];
+
     // Prefetch requests
     free = free_tags();
     if (stamp < core_e0 + 5 && pf_valid === 1'b1)
@@ -761,7 +775,7 @@ module teruelo_btb_tb;
       end else begin
         l2_credits--;
         credits_owed++;
-        if (tag_outstanding[fill_tag]) begin
+        if (fill_tag_outstanding) begin
           tag_outstanding[fill_tag] = 0;
           outstanding_mask[fill_tag] = 1'b0;
           count_fills++;
@@ -2593,6 +2607,98 @@ module teruelo_btb_tb;
       fail("expected fill never came");
   endtask
 
+  // A fill sampled at the edge at which the request with its tag is taken, while the L2
+  // holds a credit: dropped and counted, its credit back in cycle N+2, and the tag outstanding
+  // until its own fill. The fill carries another line's content, so an insert under the
+  // request's line shows as a hit before the real fill.
+  task automatic fill_at_handshake(logic [36:0] first_region, logic [36:0] next_region, logic [36:0] other_region);
+    logic [41:0] first_line;
+    logic [41:0] next_line;
+    logic [41:0] other_line;
+    int tag;
+    int next_tag;
+    longint previous_fills;
+    longint previous_dropped;
+    longint start;
+    logic [31:0] value;
+    bit ok;
+
+    first_line = line_with_branch(first_region, 1);
+    next_line = line_with_branch(next_region, 2);
+    other_line = line_with_branch(other_region, 1);
+    wait_edges(40);
+    if (l2_queue.size() > 0 || free_tags() != '1)
+      fail("fill at handshake: requests still outstanding before the case");
+
+    // Request held by pf_ready
+    ready_mode = READY_NEVER;
+    l2_hold = 1;
+    add_miss(first_line, 0);
+    start = edge_count;
+    while (!request_waiting && edge_count - start < 200)
+      wait_edges(1);
+    if (!request_waiting) begin
+      fail("fill at handshake: no request for the missed line");
+      ready_mode = READY_ALWAYS;
+      l2_hold = 0;
+      return;
+    end
+    wait_edges(3);
+    tag = request_tag;
+
+    // Taken in the cycle of a fill with its tag
+    previous_fills = count_fills;
+    previous_dropped = count_fills_dropped;
+    handshake_fill_pline = {frame_for_line(other_line), other_line[5:0]};
+    request_tag_log.delete();
+    handshake_fill = 1;
+    while (handshake_fill)
+      wait_edges(1);
+    ready_mode = READY_ALWAYS;
+    if (!tag_outstanding[tag] || count_fills_dropped != previous_dropped + 1 || count_fills != previous_fills)
+      fail($sformatf("fill at handshake: the fill at edge %0d was not a stray fill of tag %0d while holding a credit",
+                     handshake_fill_edge, tag));
+    note($sformatf("fill at handshake: tag %0d taken and filled at edge %0d", tag, handshake_fill_edge));
+
+    // The next request takes the lowest free tag, not the stray fill's
+    next_tag = lowest_tag(free_tags());
+    add_miss(next_line, 0);
+    start = edge_count;
+    while (request_tag_log.size() < 2 && edge_count - start < 200)
+      wait_edges(1);
+    if (request_tag_log.size() < 2)
+      fail("fill at handshake: no request after the stray fill");
+    else if (request_tag_log[1] != next_tag)
+      fail($sformatf("fill at handshake: next request took tag %0d, expected %0d with tag %0d outstanding",
+                     request_tag_log[1], next_tag, tag));
+
+    // Nothing inserted under the request's line, and the counters over the ring
+    while (edge_count < handshake_fill_edge + INSERT_VISIBLE_EDGES)
+      wait_edges(1);
+    lookup_queue.push_back(line_pc(first_line, 0));
+    wait_lookups();
+    ring_read(TOP_NODE, 8'h14, value, ok);
+    if (!ok)
+      fail("fill at handshake: FILLS read not served");
+    ring_read(TOP_NODE, 8'h16, value, ok);
+    if (!ok)
+      fail("fill at handshake: FILLS_DROPPED read not served");
+
+    // The real fills insert both lines under their own addresses
+    l2_hold = 0;
+    start = edge_count;
+    while ((tag_outstanding[tag] || l2_queue.size() > 0) && edge_count - start < 200)
+      wait_edges(1);
+    if (tag_outstanding[tag])
+      fail($sformatf("fill at handshake: tag %0d never filled", tag));
+    wait_edges(INSERT_VISIBLE_EDGES + 2);
+    lookup_queue.push_back(line_pc(first_line, 0));
+    lookup_queue.push_back(line_pc(next_line, 0));
+    wait_lookups();
+    if (!path.exact)
+      fail($sformatf("fill at handshake: fill path model out of step (%s)", path.why_inexact));
+  endtask
+
   task automatic test_directed();
     logic [36:0] regions[$];
     logic [36:0] cold[$];
@@ -2670,6 +2776,7 @@ module teruelo_btb_tb;
     wait_edges(20);
     if (count_fills_dropped != previous + 1)
       fail("stray-tag fill not dropped");
+    fill_at_handshake(fresh[14], fresh[15], fresh[14] ^ 37'h2_0000);
 
     // Insert seen 24 edges after its fill into an idle bank, with lookups at every offset
     line = line_with_branch(fresh[0], 1);
