@@ -240,6 +240,48 @@ absolute stamps, so scripts 2 and 3 do not run. Built from the same bench,
 the design as it is passes every run except ``test=staging`` (the same three
 errors as before), and the mutant fails only the loop run.
 
+A fill at its tag's handshake edge
+----------------------------------
+
+The directed run now sends a fill in the cycle in which the L2 takes the
+request whose tag it carries, which the section Tags makes a fill of a tag
+that is not outstanding. The request for a line of bank 1 is held by
+``pf_ready`` for four cycles and taken at edge N together with a fill of its
+tag, while the L2 holds all 64 credits. The fill carries another line's
+content, so an insert under the request's line would show. The bench used to
+judge a fill against the tags outstanding after the edge's own handshake and
+took such a fill as the request's own. It now judges it against the tags
+outstanding before the edge, and the fill path model returns its credit as
+that of a fill dropped for its tag.
+
+===============================  =====================================================
+check                            expected
+===============================  =====================================================
+``fill_credit``                  the fill's credit back in cycle N+2 (model)
+tag of the next request          the lowest free tag (1), with tag 0 still outstanding
+lookup of the request's line     a miss, sampled at edge N+7 or later
+``FILLS``, ``FILLS_DROPPED``     read over the ring: unchanged, and one more
+after the held fills             both lines hit under their own addresses
+===============================  =====================================================
+
+On the RTL of commit 07ff1c9 the directed run fails from the case on, with
+11 errors. The first four, and the two reads of the case::
+
+  ERROR core edge 1484 ring edge 128: request carries tag 0, which is outstanding
+  ERROR core edge 1484 ring edge 128: request takes tag 0, the lowest free tag is 1
+  ERROR core edge 1485 ring edge 128: fill at handshake: next request took tag 0, expected 1 with tag 0 outstanding
+  ERROR core edge 1493 ring edge 129: lookup pc 551ebe78b240 (line 1547af9e2c9 bank 1 set 178) sampled at edge 1486 answered hit 1 type 1 offset 0 target 551ebe78b2a4
+  ERROR core edge 1811 ring edge 157: node 0 register 14 read 22 (00000016), expected 21 to 21
+  ERROR core edge 2133 ring edge 185: node 0 register 16 read 2 (00000002), expected 3 to 3
+
+That design took the fill as the request's own: it inserted the other line's
+content, counted a fill instead of a dropped one and freed tag 0, which the
+next request carried again. The staging run fails there too, on the staging
+fault that the same fix removes. With the fix of commit d8a3184 every run
+passes.
+The case adds 759 cycles to the directed run (13,445), and the other eleven
+runs print exactly what they printed before.
+
 What fails
 ----------
 
