@@ -14,10 +14,10 @@ read_spef $build_dir/route.spef
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean clock arrival, which the SDC took
-# before the routed parasitics were read. Read on the routed wires, it came
-# out 12 ps earlier at the gated miss port registers, whose input hold paths
-# then missed in flat timing. The SDC is read again here, and the parasitics
-# after it for the port loads.
+# before the routed parasitics were read. Taken on the routed wires, it
+# leaves the gated miss port registers' input paths about 10 ps less hold
+# slack, which repair must see. The SDC is read again here, and the
+# parasitics after it for the port loads.
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build_dir/route.spef

@@ -323,6 +323,11 @@ a staging write while a bank is eligible (section Bypass and staging).
 Credits flowed again only after the next fills arrived, when the case had
 ended. Both faults are left in the staging run as failing checks.
 
+With the staging unit of commit d8a3184, which reads the lowest-numbered
+eligible bank's head where the stamps give no single oldest one, the
+staging run passes both cases, and so do the other eleven runs (record
+*Both levels on the mended RTL*).
+
 What is not checked
 -------------------
 

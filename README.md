@@ -20,16 +20,23 @@ east region, and the L2 ports, tracker and staging SRAMs in the south arm.
 
 ## State of the work
 
-Release 1.3 is not made. Its job answered the bench's surviving mutants
-and made the hand-off views time as sign-off does (`runs/handoff_2.rst`),
-but the bench's new drain-order checks, written from the corrected
-specification, found a fault of the frozen staging unit: two heads 64
-stamp writes apart take a slot that never comes back, and three heads in
-circular order stop the drain (`runs/bench_2.rst`, design review R-11).
-The staging run fails on it and stands in `signoff/pending` with the
-coverage and mutant checks that its failure stops. The fix is a functional
-ECO of its own. Release 1.2 (commit bd09e59) stays the latest release, and
-the layouts are unchanged since (`runs/finish_clock_gate_1.rst`).
+The staging unit and the tag tracker are mended in the RTL, and both
+levels are laid out again from it. Where the stamps give no single oldest
+staged head (two heads 64 writes apart, or three in circular order), the
+staging unit now reads the lowest-numbered eligible bank's head, so every
+bank keeps its four slots and the drain never stops (design review R-11).
+A fill sampled at the edge that takes its tag's request is now dropped as
+stray, as the interface's Tags section says (R-12). The floorplan and scan
+check also holds the top: pin edges by port group, macro orientation,
+keep-outs, utilization, every chain on one clock including the hops into
+the banks' chains, and routing layers (R-13).
+
+The bank's RTL did not change, and its layouts came out byte for byte
+those of release 1.2. The top was laid out from synthesis, and the late kit
+update was taken by ECO on that base at both levels. One `make signoff`
+(`--record`) gave SIGNOFF PASS on bank, top, bank_eco and top_eco, and every
+own check passed (record `runs/mended_rtl_1.rst`). No release run was made
+on it, so release 1.2 (commit bd09e59) stays the latest release.
 
 Release 1.2 cuts the buffers that release 1.1 carried, at their causes and
 with no RTL or bench change: scan chains ordered along the clock tree's
