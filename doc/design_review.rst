@@ -92,8 +92,11 @@ ECO signed off again (record of the top's ECO on the spare-gate layout).
        edge after reset. The block keeps an outstanding bit per tag, and drops
        and counts a fill that has no credit or a stray tag.
      - core_reset run (reset in mid-traffic, L2 model leaving reset as late as
-       allowed), tags run (stray-tag fill, fill without a credit)
-     - holds: core_reset and tags runs pass in the bench of the third top sign-off
+       allowed), directed run (stray-tag fill, fill at its tag's handshake
+       edge, fill without a credit at E4), staging run (fill without a
+       credit on an outstanding tag)
+     - holds: these runs pass in the bench of the sign-off runs of record
+       *Both levels on the mended RTL*
    * - DR-6
      - the synchronous reset never reached clock-gated groups
      - Valid and PLRU bits load only on an insert, so their clock gate is

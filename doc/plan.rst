@@ -561,12 +561,12 @@ run              what it does
 workload         L2 offers a fill in every cycle in which it holds a credit, fetch looks up
                  every cycle, random L2 latency. Prints ``FIGURE fill_lines_per_kcycle`` and
                  ``FIGURE lookup_latency_cycles`` and gives the activity for power.
-random           random traffic on every port, checked against the model
+random           random traffic on every port, checked against the model, with stray-tag fills
 staging          starts with staged lines for three banks and a fill offered every cycle,
                  staging must empty; then heads 63, 64 and 65 stamp writes apart and three
                  heads in circular order, each followed by a quiet point and four bypassed
-                 fills into every bank
-tags             all 64 tags outstanding, stray-tag fills, fills without a credit
+                 fills into every bank, and a fill without a credit on an outstanding tag
+tags             all 64 tags outstanding, single tags freed and taken again
 core_reset       core reset alone in mid-traffic, a lookup, miss and fill in the first cycle
                  after it, the L2 model leaving reset as late as allowed
 ring_reset       ring reset alone in mid-traffic, a ring access in the first cycle after it
@@ -577,7 +577,8 @@ ring             frames to every node, accesses at and below the minimum spacing
                  from a defined one, and a read value collected at several distances
 directed         footprint and predecode cases: a trained region missed line by line, a
                  stray visit ORed into a stored footprint, every branch type, a 32-bit
-                 instruction at halfword 31, a fifth branch in a line
+                 instruction at halfword 31, a fifth branch in a line; a fill with no credit
+                 at E4, a stray-tag fill and a fill at its tag's handshake edge
 loop             staged lines ordered by every stamp bit, across the stamp's wrap and with
                  staging full, beside a busy bank and beside bypasses; bursts of 63 staged
                  lines of one bank drained against another bank's; then one line looked up
