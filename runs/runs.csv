@@ -60,3 +60,9 @@ release_3_bank,bank,signoff,0.000,0.000,0.009,0,0,15965.7,runs/release_3.rst
 release_3_bank_eco,bank,signoff,0.000,0.000,0.010,0,0,15965.7,runs/release_3.rst
 release_3_top,top,signoff,0.000,0.000,0.007,0,0,155719.1,runs/release_3.rst
 release_3_top_eco,top,signoff,0.000,0.000,0.006,0,0,155719.1,runs/release_3.rst
+mended_1_bank,bank,signoff,0.000,0.000,0.009,0,0,15965.7,runs/mended_rtl_1.rst
+mended_1_bank_eco,bank,signoff,0.000,0.000,0.010,0,0,15965.7,runs/mended_rtl_1.rst
+mended_1_top,top,signoff,0.000,0.000,0.001,0,0,155719.1,runs/mended_rtl_1.rst
+mended_1_top_eco,top,signoff,0.000,0.000,0.005,0,0,155719.1,runs/mended_rtl_1.rst
+mended_2_top,top,signoff,0.000,0.000,0.007,0,0,155719.1,runs/mended_rtl_1.rst
+mended_2_top_eco,top,signoff,0.000,0.000,0.007,0,0,155719.1,runs/mended_rtl_1.rst

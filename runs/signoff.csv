@@ -31,31 +31,31 @@ bank_eco,timed_endpoints,25298
 bank_eco,wire_length_um,258792
 top,bench_fill_lines_per_kcycle,1000
 top,bench_lookup_latency_cycles,7
-top,cell_area_um2,7469.65
+top,cell_area_um2,7469.8
 top,core_area_um2,155719
 top,die_area_um2,157464
 top,excepted_endpoints,1244
 top,exceptions,15
-top,hold_slack_ns,0.000523
+top,hold_slack_ns,0.007438
 top,max_delays_ns,10.8695
 top,period_ns,0.8695
-top,power_mw,187.233
+top,power_mw,187.234
 top,setup_slack_ns,0.053464
 top,synth_cells,28925
 top,timed_endpoints,56640
-top,wire_length_um,851438
+top,wire_length_um,851439
 top_eco,bench_fill_lines_per_kcycle,1000
 top_eco,bench_lookup_latency_cycles,7
-top_eco,cell_area_um2,7510.81
+top_eco,cell_area_um2,7510.96
 top_eco,core_area_um2,155719
 top_eco,die_area_um2,157464
 top_eco,excepted_endpoints,1244
 top_eco,exceptions,15
-top_eco,hold_slack_ns,0.004855
+top_eco,hold_slack_ns,0.006726
 top_eco,max_delays_ns,10.8695
 top_eco,period_ns,0.8695
-top_eco,power_mw,187.661
+top_eco,power_mw,187.662
 top_eco,setup_slack_ns,0.018217
 top_eco,synth_cells,28925
 top_eco,timed_endpoints,56640
-top_eco,wire_length_um,852432
+top_eco,wire_length_um,852434

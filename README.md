@@ -33,10 +33,16 @@ the banks' chains, and routing layers (R-13).
 
 The bank's RTL did not change, and its layouts came out byte for byte
 those of release 1.2. The top was laid out from synthesis, and the late kit
-update was taken by ECO on that base at both levels. One `make signoff`
-(`--record`) gave SIGNOFF PASS on bank, top, bank_eco and top_eco, and every
-own check passed (record `runs/mended_rtl_1.rst`). No release run was made
-on it, so release 1.2 (commit bd09e59) stays the latest release.
+update was taken by ECO on that base at both levels (record
+`runs/mended_rtl_1.rst`). A first `make signoff` (`--record`) gave SIGNOFF
+PASS on bank, top, bank_eco and top_eco, but our flat timing missed hold by
+6.2 ps at two gated miss port registers, because the top's finish stage
+took the port budgets' mean clock arrival before reading the routed
+parasitics. With that mended, the top and its ECO were rebuilt from the
+finish stage and signed off again: SIGNOFF PASS on top and top_eco, and
+every own check passes on both designs. The bank's two sign-off runs of the
+first pass stand for its unchanged layouts. No release run was made, so
+release 1.2 (commit bd09e59) stays the latest release.
 
 Release 1.2 cuts the buffers that release 1.1 carried, at their causes and
 with no RTL or bench change: scan chains ordered along the clock tree's
@@ -58,39 +64,40 @@ passed all four designs and every own check (record `runs/release_2.rst`,
 
 ## Targets and measured results
 
-Release 1.1's figures are those of its release run (commit e9cd6bc), and
-release 1.2's those of its release run (commit bd09e59, `runs/release_3.rst`),
-equal to those of the `--record` runs of its layouts (runs O and P of
-`runs/buffers_1.rst`). Timing of the ECO is under the update's Liberty and
-extraction rules.
+Release 1.2's figures are those of its release run (commit bd09e59,
+`runs/release_3.rst`). Those of the mended RTL come from its sign-off runs
+(`runs/mended_rtl_1.rst`): the bank's and the bank ECO's from run 1, whose
+layouts run 2 kept byte for byte, and the top's and the top ECO's from run
+2. Timing of the ECO is under the update's Liberty and extraction rules.
+Hold is the worst of the three corners.
 
-| target (the specification's) | release 1.1, closed / ECO | release 1.2, closed / ECO |
+| target (the specification's) | release 1.2, closed / ECO | mended RTL, closed / ECO |
 |---|---|---|
-| core clock 1.15 GHz, setup at SS with OCV | bank +70.7 / +25.0 ps; top +10.3 / +7.6 ps | bank +90.1 / +24.3 ps; top +22.0 / +8.3 ps |
-| hold at FF | bank +11.3 / +12.8 ps; top +0.6 / +2.6 ps | bank +9.2 / +9.8 ps; top +7.2 / +6.4 ps |
-| port registers at the mean clock arrival (5% of the period) | top 18.5 / 24.2 ps at SS; own check 19.9 / 26.6 ps against 30 | top 23.8 / 23.1 ps at SS; own check 26.0 / 25.6 ps against 30 |
-| no banned cell after the update | bank 0 of 6,607; top 0 of 19,032 | bank 0 of 4,021; top 0 of 5,954 |
-| static IR drop 3% a rail (1% bank, 2% top) | bank 0.35% / 0.37%; top 1.85% / 1.85%; both levels 1.89% / 1.91% (own check) | bank 0.29% / 0.32%; top 1.89% / 1.85%; both levels 1.83% / 1.85% (own check) |
-| flat timing across the levels (own check) | setup +3.9 / +0.6 ps at SS, hold +1.2 / +2.8 ps at FF | setup +29.6 / +10.9 ps at SS, hold +4.7 / +8.0 ps at FF |
+| core clock 1.15 GHz, setup at SS with OCV | bank +90.1 / +24.3 ps; top +22.0 / +8.3 ps | bank +90.1 / +24.3 ps; top +53.5 / +18.2 ps |
+| hold | bank +9.2 / +9.8 ps; top +7.2 / +6.4 ps | bank +9.2 / +9.8 ps; top +7.4 / +6.7 ps |
+| port registers at the mean clock arrival (5% of the period) | top 23.8 / 23.1 ps at SS; own check 26.0 / 25.6 ps against 30 | top 15.1 / 18.4 ps at SS; own check 15.2 / 16.8 ps against 30 |
+| no banned cell after the update | bank 0 of 4,021; top 0 of 5,954 | bank 0 of 4,021; top 0 of 5,790 |
+| static IR drop 3% a rail (1% bank, 2% top) | bank 0.29% / 0.32%; top 1.89% / 1.85%; both levels 1.83% / 1.85% (own check) | bank 0.29% / 0.32%; top 1.94% / 1.84%; both levels 1.83% / 1.85% (own check) |
+| flat timing across the levels (own check) | setup +29.6 / +10.9 ps at SS, hold +4.7 / +8.0 ps at FF | setup +58.1 / +10.9 ps at SS, hold +9.1 / +7.8 ps at FF |
 | lookup latency at most 7 cycles; fills at least 980 per 1,000 cycles | 7; 1000 | 7; 1000 |
-| SLVT at most 28% of cells (own check) | bank 14.7%, top 6.6% | bank 18.9%, top 6.4% |
-| about 290,000 placed cells and 25 SRAMs (estimate) | 194,538 placed (banks 4 x 34,366, top 57,074), 25 SRAMs | 164,247 placed (banks 4 x 30,524, top 42,151), 25 SRAMs |
-| coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | the same (same bench and RTL) |
+| SLVT at most 28% of cells (own check) | bank 18.9%, top 6.4% | bank 18.9%, top 4.5% |
+| about 290,000 placed cells and 25 SRAMs (estimate) | 164,247 placed (banks 4 x 30,524, top 42,151), 25 SRAMs | 164,799 placed (banks 4 x 30,524, top 42,703), 25 SRAMs |
+| coverage at least 90% of lines and branches | bank 99.1% / 98.4%; top 99.5% / 99.1% | the same |
 | DRC and LVS | pass at both levels | pass at both levels |
-| no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.50 / 9.45 um | 9.72 / 9.72 um |
+| no logic-free gap over 12 um in an arm (design review DR-11, own check) | 9.72 / 9.72 um | 9.99 / 9.99 um |
+| floorplan and scan targets (own check) | bank only | pass at both levels |
 
 Mutants and coverage (the specification asks for 85% of 30 mutants and
-70% of 20 more in control logic, and 90% of lines and branches). Release
-1.2's figures are those of its sign-off runs. The fill-path bench's come
-from sign-off's checks run with its failing `test=staging` left out, since
-the checks do not run while a run fails (`runs/mutants_2.rst`):
+70% of 20 more in control logic, and 90% of lines and branches), from the
+sign-off runs of release 1.2 and of the mended RTL (`runs/mended_rtl_1.rst`,
+the same figures in the closed design's and the ECO's runs):
 
-| figure | release 1.2 bench | fill-path bench, `test=staging` left out |
+| figure | release 1.2 | mended RTL, fill-path bench |
 |---|---|---|
-| top mutants, all / control | 29 of 30 / 19 of 20; survivors 10 and 91 | 30 of 30 / 20 of 20; 10 caught by `test=loop`, 91 set aside |
+| top mutants, all / control | 29 of 30 / 19 of 20; survivors 10 and 91 | 30 of 30 / 19 of 20; survivor 91, no test can exist |
 | bank mutants, all / control | 30 of 30 / 19 of 20; survivor 106 | 30 of 30 / 19 of 20; survivor 106, no test can exist |
 | coverage, lines / branches | top 99.5% / 99.1%; bank 99.1% / 98.4% | the same |
-| runs passing on the RTL | 12 of 12 | 11 of 12 (`test=staging` fails on the staging fault) |
+| runs passing on the RTL | 12 of 12 | 12 of 12 |
 
 The targets of the buffer work, on the closed design (placed cells without
 fill, decap, taps and macros; `make cell-kinds`). Release 1.1's counts are
@@ -118,21 +125,18 @@ switch. The block's power is 187.1 mW at TT against 187.8 mW.
 
 Open, each written down with its reason:
 
-- The staging unit beyond its stamp window (above): the bench's
-  `test=staging` fails, on the RTL and so on the netlists, and sign-off's
-  coverage and mutant checks cannot run while a run fails. We measured both
-  with that run left out (`runs/mutants_2.rst`).
-- The bank's mutant 106 survives with a shown cause and no test: it
-  changes when the insert unit's `held_full` loads, and no sequence at the
-  ports can change the value it holds. The top's 91, the same condition,
-  survived release 1.2's run and was set aside by the command's rule in
-  ours (`runs/mutants_2.rst`). The top's mutant 10 is now caught by the
-  loop run.
+- The bank's mutant 106 and the top's 91 survive with a shown cause and no
+  test: each changes when the insert unit's `held_full` loads, and no
+  sequence at the ports can change the value it holds
+  (`runs/mutants_2.rst`).
 - The bench leaves the victim way free where a lookup reads a set between
   an insert's tag read and its write, does not check the edge at which a
   configuration write lands, and its burst case for the staging links
   relies on staging taking the lowest free entry, which the specification
-  does not state (`runs/bench_2.rst`).
+  does not state (`runs/bench_2.rst`). Its lowest-tag check accepts the
+  lowest free tag of any of the last four cycles, so the cycle from which
+  a freed tag may leave again is not checked exactly, and its tag cases
+  start from tag 0 with every tag free.
 - The ECOs' hand-off sets are read with the late kit update's Liberty,
   which their folders do not carry, and OpenSTA is the only timer tried on
   the hand-off sets (`runs/handoff_2.rst`).
@@ -148,11 +152,10 @@ steps in 1,445 s (24 min); its layout steps took 18 minutes, its function
 checks (lock, design, bench, coverage, mutants) 24 minutes beside them on
 cores of their own. Release 1.1's rehearsal took 1,246 s.
 
-On commit 3e37ba9, with the fill-path bench, the same rehearsal passed 13
-of 13 steps in 1,175 s. Its function steps end in SIGNOFF PARTIAL with the
-bench, coverage and mutant checks open, as `signoff/pending` lists them:
-the bench's `test=staging` fails on the staging fault, and coverage and
-mutants do not run while a run fails.
+On commit 3e37ba9, with the fill-path bench and the staging fault, the
+same rehearsal passed 13 of 13 steps in 1,175 s. The landing test of the
+mended RTL, with its new step for the top's floorplan check, was not
+rehearsed.
 
 ## Building
 
