@@ -190,8 +190,10 @@ What was not run
 * No release run (``SIGNOFF_MODE=--release``) was made on these layouts,
   and run 2 did not repeat the bank's two sign-off runs or pass through
   ``make signoff`` as one command.
-* The landing test ``.ci/run`` was not rehearsed on a fresh clone of this
-  state.
+* The landing test ``.ci/run`` was rehearsed on a fresh clone of commit
+  6ff775f with an empty HOME (14 of 14 steps in 1,715 s, the top's
+  floorplan check among them); the later commits change records,
+  documents and pictures only.
 * The top's worst hold at sign-off was +0.5 ps at SS in run 1. The finish
   stage repairs hold to a margin of 6 ps in its own view, and the sign-off
   view of the port paths is now the flow's, but no margin is kept for the

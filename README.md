@@ -153,9 +153,10 @@ checks (lock, design, bench, coverage, mutants) 24 minutes beside them on
 cores of their own. Release 1.1's rehearsal took 1,246 s.
 
 On commit 3e37ba9, with the fill-path bench and the staging fault, the
-same rehearsal passed 13 of 13 steps in 1,175 s. The landing test of the
-mended RTL, with its new step for the top's floorplan check, was not
-rehearsed.
+same rehearsal passed 13 of 13 steps in 1,175 s. On commit 6ff775f, with
+the mended RTL and the new step for the top's floorplan check, it passed 14
+of 14 steps in 1,715 s, the function steps with every check passing. The
+later commits change records, documents and pictures only.
 
 ## Building
 
